@@ -128,11 +128,15 @@ module vlsu_addr_buffer (
   assign head_index = pick_first ? first_index[0] : partner_index[0];
 
   // INVARIANTS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!take || valid[0]);
-      assert (!push || !valid[1]);
-      assert (!(take && !arb[0]) || (head_bank == half));
+      assert (!$past(1'b1, 4) || !take || valid[0]);
+      assert (!$past(1'b1, 4) || !push || !valid[1]);
+      assert (!$past(1'b1, 4) || !(take && !arb[0]) || (head_bank == half));
     end
   end
 

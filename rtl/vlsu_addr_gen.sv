@@ -111,10 +111,14 @@ module vlsu_addr_gen (
   assign seq_partner_index = first_index | block;
 
   // INVARIANTS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!load || !busy);
-      assert (!seq_accept || busy);
+      assert (!$past(1'b1, 4) || !load || !busy);
+      assert (!$past(1'b1, 4) || !seq_accept || busy);
     end
   end
 

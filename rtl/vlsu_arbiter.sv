@@ -46,11 +46,15 @@ module vlsu_arbiter (
   end
 
   // CHECKS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ((grant & (grant - 8'd1)) == 8'b0);
-      assert ((grant != 8'b0) == grant_valid);
-      assert (!(grant_valid && eligible != 8'b0 && pick_bank == grant_bank));
+      assert (!$past(1'b1, 4) || (grant & (grant - 8'd1)) == 8'b0);
+      assert (!$past(1'b1, 4) || (grant != 8'b0) == grant_valid);
+      assert (!$past(1'b1, 4) || !(grant_valid && eligible != 8'b0 && pick_bank == grant_bank));
     end
   end
 

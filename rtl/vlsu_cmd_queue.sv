@@ -255,13 +255,17 @@ module vlsu_cmd_queue (
   assign head_store = store[head_ptr];
 
   // INVARIANTS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!cmd_valid || !valid[write_ptr]);
-      assert (!cmd_valid || cmd_arb || (cmd_stride[5:0] != 6'd0));
-      assert (!gen_take || gen_valid);
-      assert (!issue_done || issue_valid);
-      assert (!retire || (head_valid && (issued[head_ptr] || (issue_done && issue_ptr == head_ptr))));
+      assert (!$past(1'b1, 4) || !cmd_valid || !valid[write_ptr]);
+      assert (!$past(1'b1, 4) || !cmd_valid || cmd_arb || (cmd_stride[5:0] != 6'd0));
+      assert (!$past(1'b1, 4) || !gen_take || gen_valid);
+      assert (!$past(1'b1, 4) || !issue_done || issue_valid);
+      assert (!$past(1'b1, 4) || !retire || (head_valid && (issued[head_ptr] || (issue_done && issue_ptr == head_ptr))));
     end
   end
 

@@ -58,9 +58,13 @@ module vlsu_fe_link (
     cmd_ready <= rst_n && !reset_busy && !skid_valid_next;
 
   // CHECKS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst)
-      assert (!(take && skid_valid));
+      assert (!$past(1'b1, 4) || !(take && skid_valid));
   end
 
 endmodule

@@ -149,14 +149,18 @@ module vlsu_fe_sequencer (
   end
 
   // CHECKS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(broadcast && queued == 2'd2 && !pop));
-      assert (!(broadcast && !slots_free));
+      assert (!$past(1'b1, 4) || !(broadcast && queued == 2'd2 && !pop));
+      assert (!$past(1'b1, 4) || !(broadcast && !slots_free));
       for (int i = 0; i < 8; i++) begin
-        assert (!(retire_pulse[i] && free_entries[i] == QUEUE_ENTRIES));
-        assert (ready_count[i] != 2'd3);
-        assert (!(done_seen[i] && done_pulse[i]));
+        assert (!$past(1'b1, 4) || !(retire_pulse[i] && free_entries[i] == QUEUE_ENTRIES));
+        assert (!$past(1'b1, 4) || ready_count[i] != 2'd3);
+        assert (!$past(1'b1, 4) || !(done_seen[i] && done_pulse[i]));
       end
     end
   end

@@ -76,10 +76,14 @@ module vlsu_load_queue #(
   end
 
   // INVARIANTS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!push || (!full || pop));
-      assert (!pop || !empty);
+      assert (!$past(1'b1, 4) || !push || (!full || pop));
+      assert (!$past(1'b1, 4) || !pop || !empty);
     end
   end
 

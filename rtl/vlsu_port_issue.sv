@@ -171,15 +171,19 @@ module vlsu_port_issue (
   end
 
   // INVARIANTS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!step || (issue_valid && !issue_arb && !arb_active));
-      assert (!(step && !issue_store) || (buffer_valid && !buffer_store && !buffer_arb));
-      assert (!(step && issue_store) || store_filled);
-      assert (!start || !arb_active);
-      assert (!(step && data_phase));
-      assert (!(fresh_phase && !issue_store) || (buffer_valid && !buffer_store && buffer_arb));
-      assert (!(fresh_phase && issue_store) || store_filled);
+      assert (!$past(1'b1, 4) || !step || (issue_valid && !issue_arb && !arb_active));
+      assert (!$past(1'b1, 4) || !(step && !issue_store) || (buffer_valid && !buffer_store && !buffer_arb));
+      assert (!$past(1'b1, 4) || !(step && issue_store) || store_filled);
+      assert (!$past(1'b1, 4) || !start || !arb_active);
+      assert (!$past(1'b1, 4) || !(step && data_phase));
+      assert (!$past(1'b1, 4) || !(fresh_phase && !issue_store) || (buffer_valid && !buffer_store && buffer_arb));
+      assert (!$past(1'b1, 4) || !(fresh_phase && issue_store) || store_filled);
     end
   end
 

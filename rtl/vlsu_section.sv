@@ -89,8 +89,8 @@ module vlsu_section (
   // ONE ACCESS PER REQUEST
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ((macro_enable & (macro_enable - 4'd1)) == 4'd0);
-      assert ((macro_enable != 4'd0) == request_valid);
+      assert (!$past(1'b1, 4) || (macro_enable & (macro_enable - 4'd1)) == 4'd0);
+      assert (!$past(1'b1, 4) || (macro_enable != 4'd0) == request_valid);
     end
   end
 

@@ -351,12 +351,16 @@ module vlsu_station (
   end
 
   // CHECKS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ((dst_direct & (dst_direct - 8'd1)) == 8'b0);
-      assert (!(dst_direct != 8'b0 && dst_grant != 8'b0));
-      assert (src_grant == 8'b0 || src_grant == src_arbitrated);
-      assert ((src_rd_select & (src_rd_select - 8'd1)) == 8'b0);
+      assert (!$past(1'b1, 4) || (dst_direct & (dst_direct - 8'd1)) == 8'b0);
+      assert (!$past(1'b1, 4) || !(dst_direct != 8'b0 && dst_grant != 8'b0));
+      assert (!$past(1'b1, 4) || src_grant == 8'b0 || src_grant == src_arbitrated);
+      assert (!$past(1'b1, 4) || (src_rd_select & (src_rd_select - 8'd1)) == 8'b0);
     end
   end
 

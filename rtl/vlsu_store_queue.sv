@@ -131,12 +131,16 @@ module vlsu_store_queue #(
   end
 
   // INVARIANTS
+  // From a random start no register is known before the first reset reaches rst at the
+  // fourth edge. Verilator's $past reads zero for the first four edges, so each check
+  // passes until then. The term sits in each assertion, not in the if, because synthesis
+  // drops assertions but still elaborates the condition of the if.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!reserve || (used != COUNT_WIDTH'(DEPTH)));
-      assert (!reserve || (6'(unanswered) < 6'(limit)));
-      assert (!fill || (unanswered != '0));
-      assert (!issue || (filled != '0));
+      assert (!$past(1'b1, 4) || !reserve || (used != COUNT_WIDTH'(DEPTH)));
+      assert (!$past(1'b1, 4) || !reserve || (6'(unanswered) < 6'(limit)));
+      assert (!$past(1'b1, 4) || !fill || (unanswered != '0));
+      assert (!$past(1'b1, 4) || !issue || (filled != '0));
     end
   end
 
