@@ -52,3 +52,7 @@ set_output_delay {*}$outside -min 0 $test_outputs
 # A scan output shows a chain's last flop, which the tester reads only while shifting.
 # Mission mode leaves it untimed; the shift mode times it on the 10 ns clock.
 set_false_path -to $test_outputs
+
+# A scan input reaches only the scan data pin of its chain's first flop, which scan_en held
+# at 0 does not select, so it has no mission-mode path. The shift mode times it.
+set_false_path -from [get_ports {scan_in[*]}]

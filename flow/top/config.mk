@@ -58,7 +58,7 @@ export TOP_M9_PITCH = 43.2
 export TOP_BUMP_SIZE = 10
 
 # PLACEMENT
-export TOP_PLACE_DENSITY = 0.55
+export TOP_PLACE_DENSITY = 0.35
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export TOP_SETUP_MARGIN = 0

@@ -18,9 +18,11 @@ foreach blockage [$block getBlockages] {
 # PLACEMENT
 # With regions present this build runs no timing-driven iteration (no GPL-0100, with or
 # without -skip_io and with explicit overflow points), so timing is left to the repair
-# stage. The flag stays so that the placer weights nets once it does.
+# stage. The flag stays so that the placer weights nets once it does. The stations' select
+# cells packed at the inner edges of their regions, where the crossbar's wires then
+# crowded; the routability mode and a low density spread them.
 remove_buffers
-global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) \
+global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) \
   -timing_driven_net_reweight_overflow {60 40 20} \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 

@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 top_load 4_1_cts.odb
 source $::env(FASTROUTE_TCL)
 
+# The crossbar's buses run down the spine on M3, M5 and M7, which have no pin access to
+# reserve, so these keep more of their tracks than the platform's quarter.
+set_global_routing_layer_adjustment M5-M7 0.15
+
 # ROUTE
 # Signals on M2 to M7 and the clock on M4 to M7, as the platform sets them; M8 and M9
 # carry only the supply. The route stops with an error on any overflow.

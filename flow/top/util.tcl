@@ -137,6 +137,163 @@ proc top_geometry {} {
   return $g
 }
 
+# Spine columns, in DBU: the spine less a margin, and its two halves beside the strip
+proc top_spine_columns {} {
+  set g [top_geometry]
+  set margin [top_dbu 1]
+  set middle [expr {([dict get $g spine_x0] + [dict get $g spine_x1]) / 2}]
+  set strip [expr {[top_dbu $::env(TOP_BUFFER_STRIP)] / 2}]
+  return [list [expr {[dict get $g spine_x0] + $margin}] [expr {$middle - $strip}] \
+    [expr {$middle + $strip}] [expr {[dict get $g spine_x1] - $margin}]]
+}
+
+# Each station loads the buses of all eight with the same cells under the same names. The
+# router runs a bus down the spine where the median of its loads stands, and across it
+# at the height of its loads, so every bus ran down the spine's middle and crossed it
+# where the stations' select cells crowd. Each of those cells takes a place of its own,
+# the same in every station of a half: a column across the half and a height in its
+# station's region, spread by the golden ratio, so that the buses spread both ways.
+proc top_bus_columns {} {
+  set block [ord::get_db_block]
+  lassign [top_spine_columns] west0 west1 east0 east1
+  set buses {}
+  set keys [dict create]
+  foreach net [$block getNets] {
+    if {[string first / [$net getName]] >= 0 || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set stations {}
+    set loads {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[regexp {^u_station(\d+)/(.*)$} [$inst getName] -> number key] && [$term isInputSignal]
+          && ![[$inst getMaster] isSequential] && ![$inst isFixed]} {
+        lappend stations $number
+        lappend loads [list $inst $number $key]
+      }
+    }
+    if {[llength [lsort -unique $stations]] < 2} {
+      continue
+    }
+    lappend buses [list [$net getName] [lindex [lsort -index 2 $loads] 0 2] $loads]
+    foreach load $loads {
+      dict set keys [lindex $load 2] 1
+    }
+  }
+
+  set names [lsort [dict keys $keys]]
+  set count [llength $names]
+  set places [dict create]
+  for {set rank 0} {$rank < $count} {incr rank} {
+    set fraction [expr {($rank + 0.5) / $count}]
+    set level [expr {fmod(($rank + 0.5) * 0.6180339887, 1.0)}]
+    dict set places [lindex $names $rank] [list $fraction $level]
+  }
+
+  set ::top_bus_column [dict create]
+  set moved 0
+  foreach bus $buses {
+    lassign $bus name key loads
+    dict set ::top_bus_column $name [lindex [dict get $places $key] 0]
+    foreach load $loads {
+      lassign $load inst number key
+      lassign [dict get $places $key] fraction level
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      if {$number < 4} {
+        set x [expr {int($west0 + $fraction * ($west1 - $west0 - $width))}]
+      } else {
+        set x [expr {int($east0 + $fraction * ($east1 - $east0 - $width))}]
+      }
+      set region [lindex [[$block findRegion station$number] getBoundaries] 0]
+      set y [expr {int([$region yMin] + $level * ([$region yMax] - [$region yMin] - $height))}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  utl::info FLW 954 "[llength $buses] buses, $moved loads in $count places."
+}
+
+# The buffers that repair puts on a net along the spine stand on its Steiner trunk. Each
+# buffer tree moves to its bus's column in the half where it stands, or, for a net that
+# is no bus, to a column picked from its root net's name, so that buffers added later to
+# the same tree join it.
+proc top_spread_buffers {} {
+  set block [ord::get_db_block]
+  lassign [top_spine_columns] west0 west1 east0 east1
+  set middle [expr {($west1 + $east0) / 2}]
+
+  # TREES
+  set trees [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [$inst isDoNotTouch]
+        || ![[$inst getMaster] isCore] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x < $west0 || $x > $east1} {
+      continue
+    }
+    set current $inst
+    set seen {}
+    while {1} {
+      set net ""
+      foreach term [$current getITerms] {
+        if {[$term isInputSignal]} {
+          set net [$term getNet]
+        }
+      }
+      if {$net eq "" || $net eq "NULL"} {
+        break
+      }
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || $driver in $seen || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend seen $driver
+      set current $driver
+    }
+    if {$net ne "" && $net ne "NULL"} {
+      dict lappend trees [$net getName] $inst
+    }
+  }
+
+  # COLUMNS
+  set moved 0
+  set on_bus 0
+  dict for {name insts} $trees {
+    set fraction ""
+    if {[info exists ::top_bus_column] && [dict exists $::top_bus_column $name]} {
+      set fraction [dict get $::top_bus_column $name]
+      incr on_bus
+    }
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      if {$fraction ne ""} {
+        if {[$box xMin] < $middle} {
+          set x [expr {int($west0 + $fraction * ($west1 - $west0 - $width))}]
+        } else {
+          set x [expr {int($east0 + $fraction * ($east1 - $east0 - $width))}]
+        }
+      } else {
+        set slot [expr {[zlib crc32 $name] % 4096}]
+        set x [expr {int($west0 + ($slot + 0.5) * ($east1 - $west0 - $width) / 4096.0)}]
+      }
+      $inst setLocation $x [$box yMin]
+      incr moved
+    }
+  }
+  utl::info FLW 953 "$moved buffers of [dict size $trees] trees spread, $on_bus trees on a bus column."
+}
+
 # Buffers and tie cells that the tools add join no region, and the legaliser would push
 # them out of the fenced station they were put in, up to the whole fence's width away.
 # Before legalisation each one inside a region joins that region's group, and each one
