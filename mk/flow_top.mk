@@ -30,7 +30,7 @@ TOP_PLACE_INPUTS = $(TOP_CONFIG) $(ROOT)/flow/common/session.tcl \
   $(ROOT)/flow/common/layout_picture.tcl $(ROOT)/flow/common/layout_picture.py \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl scan.tcl global_place.tcl repair.tcl detail_place.tcl report.tcl)
 TOP_CTS_INPUTS = $(ROOT)/flow/common/session.tcl \
-  $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl scan.tcl cts.tcl)
+  $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl scan.tcl scan_order.tcl cts.tcl)
 TOP_ROUTE_INPUTS = $(ROOT)/flow/common/session.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl global_route.tcl detail_route.tcl)
 TOP_FINAL_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/layout_picture.tcl \

@@ -111,9 +111,8 @@ Slew repair on the routed slice: a first attempt
 
 A repair on the extracted wires of ``5_route.odb`` (its SPEF read before and after the
 SDC) found 19 pins over the limit with a 10% margin, inserted 20 buffers in 18 nets and
-resized 4 cells, and left 43 nets to route again. Its incremental global route, started
-on the database as read back from disk, had no routes for the untouched nets, and the
-detailed route saw 881,765 violations at the end of its first pass; it was stopped. The
-final views stand without the repair, and the seven slew misses stay in the pending
-list. The next attempt keeps the global route's guides from the route stage, or
-destroys every wire and routes again from them.
+resized 4 cells, and left 43 nets to route again. The detailed route saw 881,765
+violations at the end of its first pass and was stopped. The cause is the extraction in
+the same session: it rewrites every routed wire and drops the router's patches, so the
+router met altered wires on every net (the record of the slew repair trials). The final
+views stand without the repair, and the seven slew misses stay in the pending list.

@@ -309,3 +309,68 @@ Neither clears it. The inclusive regions changed nothing in the placement, and t
 strip took a fifth off. The demand along the spine's middle is the crossbar's and the
 stations' own, and it needs the global route's congestion rounds, or the crossbar's
 wires taken to M5 and M7 by layer assignment, which the next run tries first.
+
+Run 8: the crossbar's buses spread over the spine
+-------------------------------------------------
+
+Run 7's overflow came from where the buses stand. Every station loads the buses of all
+eight with the same select cells, and the router runs a bus down the spine where the
+median of its loads stands. The placer packed the stations' select cells at the inner
+edges of their regions, so the median of every bus fell in the 4 um strip down the
+spine's middle, and the buffers that repair put on each bus stood on that line too. The
+readings below were placed again from the global placement of run 7's netlist in
+scratch folders, and read by a global route with no congestion rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change (each on top of the one above, unless said)
+     - total overflow
+     - vertical / horizontal
+     - WNS SS after the reading (ps)
+   * - none (run 7)
+     - 168,045
+     - 9 tenths vertical
+     - 5.5
+   * - each repair buffer tree moved to a column of its own across the spine
+     - 81,901
+     - 65,642 / 16,259
+     - -1.9
+   * - global placement routability-driven at density 0.35, rather than 0.55
+     - 83,478
+     - 45,465 / 38,013
+     - 5.1
+   * - each select cell that loads a bus in a column of its own, the same in every
+       station of a half, keeping its height
+     - 27,002
+     - 4,978 / 22,024
+     - 23.2
+   * - as above, with a buffer on each half's column at every bus's driver (two straight
+       columns a bus, no crossing at each station)
+     - 52,216
+     - 50,960 / 1,256
+     - -146.3
+   * - the select cells also spread in height over their station's region by the golden
+       ratio, one column a bus (the placer's repair buffers kept)
+     - 13,171
+     - 12,280 / 891
+     - -38.2
+   * - as above, with the placer's repair buffers removed first so that each bus is
+       buffered from its places (committed)
+     - 8,340
+     - 5,427 / 2,913
+     - 4.1
+
+With one column a bus, the buses crossed the spine at each station in the 10 um bands
+where the select cells stood, and the horizontal layers overflowed there. Two columns a
+bus removed the crossings but doubled the vertical demand, which then overflowed the
+spine's M3 and M5. Spread in height as well, the crossings fell across each station's
+whole region. The price is wire on the select enables, whose trees now span a region;
+repair met the placed timing again, at 4,004.7 um2 of cells against 2,828.6 before.
+
+``runs/top_spine_buffers_only.png`` shows the spine with only the buffers moved (the
+routability-driven row): the overflowing gcells (purple) still run down the strip and
+across the channels. ``runs/top_spine_bus_places.png`` shows the committed placement:
+what overflows is left beside the eastern stations' registers at the channels. Both are
+drawn by ``flow/common/congestion_picture.py`` from the placement's boxes and the
+reading's congestion report.

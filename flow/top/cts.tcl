@@ -1,6 +1,7 @@
 source $::env(TOP_FLOW)/util.tcl
 source $::env(TOP_FLOW)/clock.tcl
 source $::env(TOP_FLOW)/scan.tcl
+source $::env(TOP_FLOW)/scan_order.tcl
 top_load 3_3_place.odb
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
