@@ -92,9 +92,10 @@ slice-place: slice-floorplan
 	  $(SLICE_WORK)/reports/place/summary.txt,$(call slice_run,report))
 	$(MAKE) --no-print-directory slice-abstract
 
-# The timing views and the abstract come from the placed slice, or from the final one
-# when slice-final asks for them.
-SLICE_VIEW_ODB ?= $(SLICE_WORK)/3_place.odb
+# The timing views and the abstract come from the final slice once it exists, and from
+# the placed one before. Placement asking for the placed views wrote them over the final
+# ones at every run, and the final stage then wrote them again.
+SLICE_VIEW_ODB ?= $(firstword $(wildcard $(SLICE_WORK)/final/vlsu_slice.odb) $(SLICE_WORK)/3_place.odb)
 
 slice-abstract:
 	$(call slice_stage,abstract,$(SLICE_ABSTRACT_INPUTS) $(SLICE_VIEW_ODB),\
