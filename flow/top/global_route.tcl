@@ -28,6 +28,22 @@ check_placement -verbose
 global_connect
 top_check_supply
 estimate_parasitics -global_routing
+top_report 5_1_global_route_repair_first
+
+# SECOND ROUND
+# Legalising the first round's cells in the stations' regions moved some of them by up to
+# 62 um and undid part of its setup repair (run 8: +0.1 ps repaired, -26.9 ps legal). A
+# second round repairs on legal places, with 10 ps kept for its own legalisation.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+global_route -start_incremental
+top_join_regions
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/top_congestion_repair2.rpt
+check_placement -verbose
+global_connect
+top_check_supply
+estimate_parasitics -global_routing
 
 top_save 5_1_grt.odb
 top_report 5_1_global_route_repair
