@@ -4,6 +4,9 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_FLOW_DIR := $(ROOT)/flow/top
 TOP_CONFIG := $(TOP_FLOW_DIR)/config.mk
 TOP_THREADS := 4
+# Routing runs alone at the end of the flow, and its detailed route took 33 minutes for
+# its first pass on four threads.
+TOP_ROUTE_THREADS := 12
 TOP_RTL ?= $(ROOT)/rtl
 SLICE_ABSTRACT ?= $(BUILD)/slice/abstract
 SLICE_GDS ?= $(BUILD)/slice/final/vlsu_slice.gds
@@ -38,11 +41,12 @@ TOP_FINAL_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/layout_pi
 TOP_GDS_INPUTS = $(SLICE_GDS) $(addprefix $(TOP_FLOW_DIR)/,gds.tcl stream.py)
 
 # A stage runs again only when the content of its inputs, or the key of the stage
-# before it, has changed: $(call top_stage,NAME,INPUTS,EARLIER KEY,COMMANDS)
+# before it, has changed, or the thread count of a stage that names one:
+# $(call top_stage,NAME,INPUTS,EARLIER KEY,COMMANDS[,THREADS])
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
 	@set -o pipefail; key=$$(cat $(2) $(3) /dev/null | sha256sum | cut -c1-16) || exit 1; \
-	key=$$(echo "$$key $(TOP_DONT_USE)" | sha256sum | cut -c1-16); \
+	key=$$(echo "$$key $(TOP_DONT_USE)$(if $(5), threads $(5))" | sha256sum | cut -c1-16); \
 	if [ "$$(cat $(TOP_STAMPS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
 	  echo "top-$(1): inputs unchanged"; \
 	else \
@@ -50,7 +54,7 @@ define top_stage
 	fi
 endef
 
-top_run = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=top_$(1)
+top_run = $(TOP_ORFS) $(if $(2),NUM_CORES=$(2)) run RUN_SCRIPT=$(TOP_FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=top_$(1)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds
 top-synth:
@@ -69,7 +73,7 @@ top-cts: top-place
 
 top-route: top-cts
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key,\
-	  $(call top_run,global_route) && $(call top_run,detail_route))
+	  $(call top_run,global_route,$(TOP_ROUTE_THREADS)) && $(call top_run,detail_route,$(TOP_ROUTE_THREADS)),$(TOP_ROUTE_THREADS))
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.key,$(call top_run,final))

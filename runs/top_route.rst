@@ -374,3 +374,31 @@ across the channels. ``runs/top_spine_bus_places.png`` shows the committed place
 what overflows is left beside the eastern stations' registers at the channels. Both are
 drawn by ``flow/common/congestion_picture.py`` from the placement's boxes and the
 reading's congestion report.
+
+The run
+~~~~~~~
+
+Run 8 was built from synthesis with the bus places, the mission mode's false path from
+the scan inputs and the front end's gated checks (``make top-gds``, four threads). Its
+netlist and the slice's views are those of run 7, byte for byte. The stages' figures are
+in the top run table.
+
+Three faults stopped the run on the way, each fixed and the stage run again:
+
+- The tree stage's chain reorder lost chain 50's end (FLW-0910). With the buses buffered
+  afresh, a flop's QN can feed a functional buffer beside the one that leads to the next
+  flop's SI, and the walk followed the first buffer it found. It now searches every
+  buffer breadth-first.
+- The first route read the slice's placed views, which ``make slice-final`` wrote over
+  the final ones for a minute while the route stage started (the slice's clk pin then
+  carried its whole unbuffered clock net, 1,244 ps of slew). The slice's views now come
+  from its final database whenever one exists. A global route read in a scratch session
+  on the same database, with the final views, gave the slice pins their tree's 296.8 ps.
+- The route stage's first repair met setup (+0.1 ps SS), but legalising its cells in the
+  stations' regions moved some by up to 62 um, and the stage stopped at -26.9 ps on two
+  clock-gate enables, past the -25 ps gate for detailed routing. A second round of
+  repair on the legal places (10 ps margin) ended at +10.1 ps SS and +187.4 ps FF, hold
+  +12.4 and +5.1 ps.
+
+The global route cleared its overflow in seven congestion rounds (4 min 23 s), with M3
+at 46% and M5 at 46% of their tracks.

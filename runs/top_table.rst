@@ -13,8 +13,10 @@ rounds. Run 6's placed report no longer routes, and its route after the tree did
 finish. No run was detail-routed, so no run has a routing DRC figure; "legal" means
 that ``check_placement`` found nothing. Area is the standard cells without taps. Every
 figure is from the stage reports of the run. The record of the top's placed runs
-describes runs 1 to 5, and the record of its routed runs runs 6 and 7. Run 7 is on the
-routed slice's views; its overflow is from a reading with no congestion rounds.
+describes runs 1 to 5, and the record of its routed runs runs 6 to 8. Run 7 is on the
+routed slice's views; its overflow is from a reading with no congestion rounds. Run 8's
+placed overflow is from the same kind of reading, and its route after the tree cleared
+in seven rounds of the flow's own global route.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,33 @@ routed slice's views; its overflow is from a reading with no congestion rounds.
      - legal
      - not recorded
      - not recorded
+   * - 8
+     - placed
+     - 354.672 x 362.88, spine 60
+     - 3.9 / 219.8
+     - 0
+     - 42.8 / -5.7
+     - 8,340 before congestion rounds
+     - legal
+     - 20,965
+     - 4,004.7
+   * - 8
+     - clock tree
+     - 354.672 x 362.88, spine 60
+     - 0.3 / 186.4
+     - 0
+     - 25.0 / 5.0
+     - 0 after 7 rounds
+     - legal
+     - 22,064
+     - 4,194.5
+   * - 8
+     - global route, two repair rounds
+     - 354.672 x 362.88, spine 60
+     - 10.1 / 187.4
+     - 0
+     - 12.4 / 5.1
+     - 0
+     - legal
+     - 22,205
+     - 4,224.6
