@@ -481,3 +481,10 @@ that a stream's sixth request never reaches drive nothing that a port can see (a
 flops), and the slice repeats the front end's clamp of ``store_request_limit`` to 16.
 Both were found by the mutant analysis, where they show as survivors that no port can
 observe.
+
+One change has been made since the freeze. Sign-off's netlist simulation starts from
+random state, and the invariant checks of the front end, stations, arbiters, section and
+port queues judged registers before the first reset reached them, so every run stopped.
+Each check now waits for the fourth edge, when ``rst`` has first been driven from
+``rst_n`` through its pipeline. The checks are not synthesized, and the synthesized
+netlists of both levels are unchanged.

@@ -14,9 +14,12 @@ spine of stations, crossbars and a front end.
 The routed slice, routing metals only (above); the placed top is in runs/top_place.png.
 
 The design is **not signed off**. The slice is routed, filled and streamed to GDS, and
-its full sign-off run ends with three checks failed, each in signoff/pending. The top is
-built on the routed slice's views through its clock tree; its routing, GDS and sign-off
-run are not finished. The RTL is frozen (the specification, section RTL freeze).
+its full sign-off run, repeated in this pass, ends with 25 checks passed and two open,
+each in signoff/pending: rtl, where the check pairs two store-queue rows with RTL
+entries of the same name, and electrical, seven pins over the slew limit. The top is
+placed, given its clock tree and globally routed with no overflow on the routed slice's
+views (run 8); its detailed route, GDS and sign-off run are not finished. The RTL is
+frozen (the specification, section RTL freeze).
 
 ## Targets and results
 
@@ -26,7 +29,8 @@ run are not finished. The RTL is frozen (the specification, section RTL freeze).
 | slice electrical | Liberty's 320 ps slew | 7 pins over at SS, worst 399.7 ps | same run; pending |
 | slice clock | | insertion 285.7 ps SS, skew 29.9 ps, port skew 15.9 ps, slew 41.2 ps | same run |
 | slice static IR drop | 0.5% | 0.27% (1.69 mV), power 33.05 mW at SS | same run |
-| top timing after its clock tree (slice by its routed views) | no negative slack | -62.0 ps SS on the scan inputs into two slices, +83.8 ps FF; hold +22.9 / +5.0 ps | `make top-cts`, runs/top_route.rst |
+| top timing at global route, on the slice's routed views | no negative slack | setup +10.1 ps SS, +187.4 ps FF; hold +12.4 / +5.1 ps; no overflow after seven congestion rounds | `make top-route`, run 8, runs/top_route.rst |
+| top crossbar congestion at placement (global route, no congestion rounds) | | 8,340 overflow, from 168,045 in run 7 | scratch readings of run 8, runs/top_route.rst |
 | conflict-free stream | 64 cycles | 64 (`bench_stream_cycles`) | `make bench-top`, run `test=workload` |
 | load latency to the lane's capture | at most 11 cycles | 9 (`bench_load_latency`) | `make bench-top`, run `test=workload` |
 | slice utilization (cells, taps and macros over the L-shaped core) | 52% | 51.9% placed, 55.4% routed | `make target-utilization` |
@@ -34,9 +38,10 @@ run are not finished. The RTL is frozen (the specification, section RTL freeze).
 | scan chains | about 1,000 flops at most | slice: 6 chains of 805 or 806; top: 4 chains of 870 or 871, reordered by clock leaf at both levels | `make gatesim` on the routed slice's netlist and the top's after its tree |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage`, and the slice's sign-off run |
 | four-state reset | no control output unknown after reset | none unknown, slice routed and top placed | `make gatesim` |
+| netlist simulation from random starts (slice) | the bench passes on both netlists | 24 of 24 runs | `signoff run signoff/vlsu_slice.toml` |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants` |
 | slice cells | about 22,000 (estimate) | 13,168 at synthesis, 15,773 placed | sign-off run of the slice |
-| top cells | about 17,000 (estimate) | 16,102 at synthesis, 19,960 placed | runs/top_synth.rst, runs/top_place.rst |
+| top cells | about 17,000 (estimate) | 16,102 at synthesis, 20,965 placed, 22,205 at global route (run 8) | runs/top_synth.rst, runs/top_table.rst |
 | access order | conflict-free for x = 0..5 | 258,048 of 258,048 cases | `make model` |
 | top IR drop, flat timing, channels, top GDS | | not run on routed data yet | |
 
@@ -98,23 +103,22 @@ five minutes), `make slice-place`, `make top-place`, `make coverage`.
 The sign-off rows that fail stand in signoff/pending with their figures.
 
 - Slice, electrical: seven pins over the 320 ps slew limit at SS on the SRAM write-data
-  nets (worst 399.7 ps). They need a repair on the extracted wires of the routed slice;
-  a first attempt lost the global route's guides and was stopped (runs/slice_route.rst).
-- Slice, gatesim: every bench run stops from a random start on an RTL invariant
-  assertion that judges state before reset has reached it, first in the sequencer, and
-  also in the arbiter, the stations, the address buffer, the command queue, the issue
-  logic and the store queue. The port and bank control already wait four edges out of
-  reset; the others need the same change, which re-synthesizes the slice.
-- Slice, rtl: 61 of 4,880 registers do not match the RTL by name or next state (the
-  store queue's address and index words 1 and 2, and 23 issue registers); not analysed.
+  nets (worst 399.7 ps). Two repair trials on the routed slice did not come out clean:
+  one stalled at 368 router markers, the other routed clean but left one pin at 323.6 ps
+  and changed every port timing table (runs/slice_eco.rst). The repair waits for a
+  second round.
+- Slice, rtl: 61 of 4,880 registers differ by name only. Synthesis widens the store
+  queue's address and index memories into rows of eight entries, and the check pairs
+  rows 1 and 2 with RTL entries 1 and 2; with entry names it proves them
+  (runs/slice_rtl_registers.rst). Mapping those memories before synthesis widens them
+  keeps the generic netlist and gives entry names; it waits for the next slice
+  synthesis.
 - Slice utilization is 55.4% routed against the plan's 52%, after 1,041 hold buffers,
   131 repair buffers and the clock tree.
-- Top: routing, fill, GDS, the sign-off run, the drop analysis and flat timing on routed
-  data are not done. Its global route does not clear: 2,266 buffers stand in the 4 um
-  strip down the spine's middle that the station regions leave free, and their nets
-  overflow M3 there (runs/top_route.rst, run 7). After the tree, the scan inputs into
-  the two northern slices miss setup by 62 ps in mission mode, where those inputs carry
-  nothing, since the slice's views keep the scan arcs.
+- Top: detailed routing, fill, GDS, the sign-off run, the drop analysis and flat timing
+  on routed data are not done (run 8 is routed globally; runs/top_route.rst). The
+  crossbar's buses now take places spread over the spine, which cleared the global
+  route's overflow, at 4,224.6 um2 of cells against 3,036.3 in run 7.
 - The budget table's column before the rebudget needs flat timing on the routed top.
 - Five mutants survive; each is argued unobservable at the ports in the mutant record
   (runs/mutants.rst). Two of them point at logic that does no work, which waits for the
