@@ -402,3 +402,48 @@ Three faults stopped the run on the way, each fixed and the stage run again:
 
 The global route cleared its overflow in seven congestion rounds (4 min 23 s), with M3
 at 46% and M5 at 46% of their tracks.
+
+Detailed routing of run 8 started from that route at 07:10 on 12 threads (the route
+stage's pinned count; its global route and repair gave the same figures on 12 threads
+as on four). Its passes went slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers at its end
+     - time (min)
+   * - pin access
+     -
+     - 1.5
+   * - 0
+     - 20,106
+     - 18.7
+   * - 1
+     - 8,662
+     - 26.9
+   * - 2
+     - 7,832
+     - 16.4
+   * - 3
+     - 3,049
+     - 15.9
+
+The pass that was running when this record was written is in the next section's note.
+The router writes its marker report only every tenth pass, so where the markers stand
+was not read. The route stage saves nothing until the detailed route ends, so the
+next run of ``make top-gds`` starts the stage again from the tree's database.
+
+Netlists of run 8
+~~~~~~~~~~~~~~~~~
+
+The netlist of the global route's database (written in a scratch session with the
+physical-only cells left out), with the routed slice's, passes both of the project's
+netlist simulations (``make gatesim-top-fourstate`` and ``make gatesim-top-shift`` with
+``TOP_NETLIST`` set to it and ``GATESIM_RUN=run8_grt``):
+
+- four-state: ``rst_n`` sampled high from edge 20, ``flush`` low after edge 24, 512
+  stores answered and 512 loads delivered in 234 cycles, every control output known in
+  the 230 cycles checked;
+- scan shift: all 52 chains traced and shifted clean in 3,548 cycles (468 s), the top's
+  own four chains in the order that the breadth-first reorder wrote.

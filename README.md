@@ -35,9 +35,9 @@ frozen (the specification, section RTL freeze).
 | load latency to the lane's capture | at most 11 cycles | 9 (`bench_load_latency`) | `make bench-top`, run `test=workload` |
 | slice utilization (cells, taps and macros over the L-shaped core) | 52% | 51.9% placed, 55.4% routed | `make target-utilization` |
 | SLVT share | at most 35% | slice 6.2%, top 23.5% placed | `make targets` on the placed levels |
-| scan chains | about 1,000 flops at most | slice: 6 chains of 805 or 806; top: 4 chains of 870 or 871, reordered by clock leaf at both levels | `make gatesim` on the routed slice's netlist and the top's after its tree |
+| scan chains | about 1,000 flops at most | slice: 6 chains of 805 or 806; top: 4 chains of 870 or 871, reordered by clock leaf at both levels; all 52 shift clean | `make gatesim` on the routed slice's netlist and the top's at global route (run 8) |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage`, and the slice's sign-off run |
-| four-state reset | no control output unknown after reset | none unknown, slice routed and top placed | `make gatesim` |
+| four-state reset | no control output unknown after reset | none unknown, slice routed, top at global route (run 8) | `make gatesim`; the top's with `TOP_NETLIST` from its global route |
 | netlist simulation from random starts (slice) | the bench passes on both netlists | 24 of 24 runs | `signoff run signoff/vlsu_slice.toml` |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants` |
 | slice cells | about 22,000 (estimate) | 13,168 at synthesis, 15,773 placed | sign-off run of the slice |
