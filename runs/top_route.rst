@@ -428,10 +428,20 @@ as on four). Its passes went slowly:
    * - 3
      - 3,049
      - 15.9
+   * - 4
+     - 2,001
+     - 10.6
+   * - 5
+     - 1,368
+     - 7.8
+   * - 6
+     - 1,142
+     - 8.7
 
-The pass that was running when this record was written is in the next section's note.
-The router writes its marker report only every tenth pass, so where the markers stand
-was not read. The route stage saves nothing until the detailed route ends, so the
+The route was still running its seventh pass when this record was written, about 1 h
+50 min in, and the flow was stopped there; there is no routed database, marker report
+or final figure for run 8. The router writes its marker report only every tenth pass,
+so where the markers stand was not read. The markers fall by a fifth to a third a pass. The route stage saves nothing until the detailed route ends, so the
 next run of ``make top-gds`` starts the stage again from the tree's database.
 
 Netlists of run 8

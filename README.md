@@ -18,7 +18,8 @@ its full sign-off run, repeated in this pass, ends with 25 checks passed and two
 each in signoff/pending: rtl, where the check pairs two store-queue rows with RTL
 entries of the same name, and electrical, seven pins over the slew limit. The top is
 placed, given its clock tree and globally routed with no overflow on the routed slice's
-views (run 8); its detailed route, GDS and sign-off run are not finished. The RTL is
+views (run 8); its detailed route was stopped in its seventh pass with 1,142 markers
+left, and its GDS and sign-off run are not done. The RTL is
 frozen (the specification, section RTL freeze).
 
 ## Targets and results
@@ -116,7 +117,9 @@ The sign-off rows that fail stand in signoff/pending with their figures.
 - Slice utilization is 55.4% routed against the plan's 52%, after 1,041 hold buffers,
   131 repair buffers and the clock tree.
 - Top: detailed routing, fill, GDS, the sign-off run, the drop analysis and flat timing
-  on routed data are not done (run 8 is routed globally; runs/top_route.rst). The
+  on routed data are not done. Run 8's detailed route went from 20,106 markers after its
+  first pass to 1,142 after its sixth, at 8 to 27 minutes a pass on 12 threads, and was
+  stopped (runs/top_route.rst). The
   crossbar's buses now take places spread over the spine, which cleared the global
   route's overflow, at 4,224.6 um2 of cells against 3,036.3 in run 7.
 - The budget table's column before the rebudget needs flat timing on the routed top.
