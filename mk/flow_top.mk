@@ -34,8 +34,10 @@ TOP_PLACE_INPUTS = $(TOP_CONFIG) $(ROOT)/flow/common/session.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl scan.tcl global_place.tcl repair.tcl detail_place.tcl report.tcl)
 TOP_CTS_INPUTS = $(ROOT)/flow/common/session.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl scan.tcl scan_order.tcl cts.tcl)
+TOP_GRT_INPUTS = $(ROOT)/flow/common/session.tcl \
+  $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl global_route.tcl)
 TOP_ROUTE_INPUTS = $(ROOT)/flow/common/session.tcl \
-  $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl global_route.tcl detail_route.tcl)
+  $(addprefix $(TOP_FLOW_DIR)/,util.tcl detail_route.tcl)
 TOP_FINAL_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/layout_picture.tcl \
   $(ROOT)/flow/common/layout_picture.py $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl final.tcl)
 TOP_GDS_INPUTS = $(SLICE_GDS) $(addprefix $(TOP_FLOW_DIR)/,gds.tcl stream.py)
@@ -56,7 +58,7 @@ endef
 
 top_run = $(TOP_ORFS) $(if $(2),NUM_CORES=$(2)) run RUN_SCRIPT=$(TOP_FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=top_$(1)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds
 top-synth:
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),,$(TOP_ORFS) clean_synth synth)
 
@@ -71,9 +73,15 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.key,$(call top_run,cts))
 
-top-route: top-cts
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/cts.key,\
-	  $(call top_run,global_route,$(TOP_ROUTE_THREADS)) && $(call top_run,detail_route,$(TOP_ROUTE_THREADS)),$(TOP_ROUTE_THREADS))
+# Global route and detailed route are stages of their own, so that a stopped detailed
+# route (two hours or more) starts again from the saved global route.
+top-grt: top-cts
+	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_STAMPS)/cts.key,\
+	  $(call top_run,global_route,$(TOP_ROUTE_THREADS)),$(TOP_ROUTE_THREADS))
+
+top-route: top-grt
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/grt.key,\
+	  $(call top_run,detail_route,$(TOP_ROUTE_THREADS)),$(TOP_ROUTE_THREADS))
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.key,$(call top_run,final))
