@@ -46,7 +46,10 @@ def main():
         if cell.is_empty() and cell.name not in args.black_box:
             print(f"stream.py: cell {cell.name} has no layout")
             errors += 1
-    output.write(args.out)
+    # The output may carry a temporary suffix, so the format is named
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    output.write(args.out, save)
     print(f"stream.py: {args.out} written, {output.cells()} cells, {errors} errors")
     return 1 if errors else 0
 
