@@ -34,7 +34,18 @@ close $report
 utl::info FLW 990 "Router violations: $violations"
 
 # TIMING
+# Extraction reaches the timer only through a SPEF. The budgets' reference register is
+# picked from the timing as the SDC is read, so the SPEF is read before it and again
+# after it, for its loads.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $final/vlsu.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $final/vlsu.spef
+}
+top_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $final/vlsu.spef
+}
 top_report 6_final
 clock_report $::env(REPORTS_DIR)/top_clock_final.rpt
 
