@@ -438,11 +438,241 @@ as on four). Its passes went slowly:
      - 1,142
      - 8.7
 
-The route was still running its seventh pass when this record was written, about 1 h
-50 min in, and the flow was stopped there; there is no routed database, marker report
-or final figure for run 8. The router writes its marker report only every tenth pass,
-so where the markers stand was not read. The markers fall by a fifth to a third a pass. The route stage saves nothing until the detailed route ends, so the
-next run of ``make top-gds`` starts the stage again from the tree's database.
+The flow was stopped in the seventh pass, about 1 h 50 min in, with no routed database.
+
+Second detailed route of run 8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global route and detailed route then became stages of their own, each with its key, so
+that a stopped detailed route starts again from the saved global route. ``make
+top-gds`` ran the global route stage again on the same inputs. It gave the same figures
+(+10.1 ps SS, +187.4 ps FF, hold +12.4 and +5.1 ps), and the detailed route started from
+it at 09:31 on 12 threads. Its first seven passes repeated the first attempt's marker
+counts exactly, a little slower on a machine that was shared for part of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers at its end
+     - time (min)
+     - threads busy
+   * - 0
+     - 20,106
+     - 21.9
+     - 10.7
+   * - 1
+     - 8,662
+     - 30.9
+     - 11.1
+   * - 2
+     - 7,832
+     - 19.2
+     - 10.2
+   * - 3
+     - 3,049
+     - 18.4
+     - 6.3
+   * - 4
+     - 2,001
+     - 13.0
+     - 3.9
+   * - 5
+     - 1,368
+     - 11.5
+     - 3.0
+   * - 6
+     - 1,142
+     - 11.7
+     - 2.7
+   * - 7
+     - 936
+     - 8.5
+     - 2.7
+   * - 8
+     - 729
+     - 12.4
+     - 2.1
+   * - 9
+     - 688
+     - 12.7
+     - 2.2
+   * - 10
+     - 407
+     - 12.4
+     - 1.8
+   * - 11
+     - 210
+     - 12.3
+     - 1.6
+   * - 12
+     - 125
+     - 13.1
+     - 1.7
+   * - 13
+     - 67
+     - 14.4
+     - 1.4
+   * - 14
+     - 58
+     - 11.3
+     - 1.1
+   * - 15
+     - 55
+     - 8.8
+     - 1.1
+   * - 16
+     - 38
+     - 8.4
+     - 1.1
+   * - 17
+     - 38
+     - 18.5
+     - 1.6
+   * - 18
+     - 30
+     - 5.8
+     - 1.1
+   * - 19
+     - 19
+     - 4.7
+     - 1.1
+   * - 20
+     - 19
+     - 4.0
+     - 1.1
+   * - 21
+     - 2
+     - 15.2
+     - 9.1
+   * - 22 to 31 (8 passes)
+     - 2 each
+     - 12.9 in all
+     - 1.0 to 1.3
+   * - 32
+     - 0
+     - 7.3
+     - 7.3
+
+The router's log has no passes 28 and 29.
+"Threads busy" is the pass's CPU time over its time. The first three passes keep ten or
+eleven threads busy; from the tenth pass on, one or two, except the router's "stubborn
+tiles" passes 21 and 32, which ran on seven to nine and took the markers from 19 to 2 and
+from 2 to none.
+
+The router's marker reports after passes 10 and 20 place the markers. Of the 407 after
+pass 10, 379 lie in two areas at x = 180 to 190 um: 250 at y = 160 to 180 um and 129 at
+y = 80 to 100 um, with 19 more just above the first. After pass 20 all 19 lie in the same
+two areas (14 in the first), on M2 to M4. The nets in them are mostly those of the data
+select blocks of stations 4 and 5 (``u_prd_data_select``, ``u_sreq_data_select``).
+
+The global route's database gives the reason. Counting the standard cells whose centres
+lie in each 10 by 20 um area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area (x, y in um)
+     - cells
+     - cell area (um2)
+     - share of the area
+     - pins a square micron
+     - main blocks
+   * - 180-190, 160-180
+     - 643
+     - 141.5
+     - 71%
+     - 17
+     - ``u_station5``'s ``u_prd_data_select`` and ``u_sreq_data_select`` (147 cells)
+   * - 180-190, 80-100
+     - 668
+     - 130.3
+     - 65%
+     - 18
+     - ``u_prd_data_select`` of ``u_station4`` and ``u_station5`` (206 cells)
+   * - 180-190, 120-140 (for comparison)
+     - 108
+     - 20.0
+     - 10%
+     - 3
+     - ``u_station5``'s ``u_prd_data_select`` (52 cells)
+
+The placement's density target is 0.35, but these areas hold twice that and six times the
+pins of the spine around them. The global route passes them with no overflow, since it
+does not count pin access; the detailed router then works them over on one or two
+threads, pass after pass.
+
+The same count on the place stage's databases shows where the pile is made. After global
+placement (``3_1_global_place.odb``) the two areas hold 15% and 13% of their area in
+cells at 7 pins a square micron, no more than the comparison area (16%). After the
+repair step (``3_2_repair.odb``) they hold 68% and 60%, as after detailed placement. Most
+of what came in is buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area (x, y in um)
+     - BUFx16f
+     - named by repair (``load_slew``, ``wire``)
+     - select cells (AO22x1, OR4x1)
+   * - 180-190, 160-180
+     - 215
+     - 113, 94
+     - 101, 88
+   * - 180-190, 80-100
+     - 171
+     - 74, 94
+     - 175, 94
+
+The repair step removes synthesis's buffers, gives the bus loads their columns, spreads
+the buffer trees over the spine's columns and legalises (section "Run 8: the crossbar's
+buses spread over the spine"). The two areas are the first 10 um of the spine's east
+half, beside its 4 um middle strip (about x = 175 to 179 um). In the first area 213 of the
+215 BUFx16f belong to station 5's region, and they are fed by the ``dst_rd_data`` buses
+(58) and by nets that other buffers drive (123). Which of these steps brings
+repair's buffers there was not read. It is the next thing to find, and the fix is to be
+judged at the repair step's database by the same count.
+
+The detailed route ended with no marker after 5 h 10 min (pass 32), with 1,050,400 um of
+wire and 439,670 vias, and the route stage saved ``5_2_route.odb``. The final stage
+filled the rows (106,924 cells with fill and decaps, 23,796.3 um2), found the supply
+nets whole and streamed the GDS (217 cells, no cell without a layout).
+
+The final stage's first run reported timing from the placement estimate: OpenROAD's
+extraction reaches the timer only through a SPEF, which the stage did not read, and a
+trial of the stage on the global route's database had given the same figures to the
+tenth of a ps. The stage now writes the SPEF and reads it for both corners, before and
+after the SDC, as the slice's final stage does. Timing of the routed top on its own
+extraction, in one session with both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route (estimate)
+     - routed and extracted
+   * - setup WNS, SS
+     - +10.1 ps
+     - -90.9 ps
+   * - setup TNS, SS
+     - 0
+     - -2,580.9 ps
+   * - setup WNS, FF
+     - +187.4 ps
+     - +185.6 ps
+   * - hold, SS / FF
+     - +12.4 / +5.1 ps
+     - +19.1 / +2.8 ps
+   * - register clock arrival, SS
+     - 
+     - 500.0 to 585.5 ps (skew 85.5 ps)
+   * - slice pins' clock arrival, SS
+     - 
+     - 311.4 to 316.8 ps (skew 5.4 ps)
+
+The top therefore misses setup at SS by 90.9 ps once routed. Its worst paths were not
+read in this pass, and the top's sign-off run, which extracts and times each corner in
+a session of its own, was not started.
 
 Netlists of run 8
 ~~~~~~~~~~~~~~~~~

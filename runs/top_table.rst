@@ -10,7 +10,8 @@ setup figures; hold is the worst hold slack before any clock tree or hold repair
 Overflow is the total over the gcell edges after a global route on M2 to M7 with ten
 rounds of congestion repair; run 1's route was stopped, and its figure is after two
 rounds. Run 6's placed report no longer routes, and its route after the tree did not
-finish. No run was detail-routed, so no run has a routing DRC figure; "legal" means
+finish. Only run 8 was detail-routed; its routed row is timed on the final stage's own
+extraction, with hold after repair, and its cells and area include fill and decaps; "legal" means
 that ``check_placement`` found nothing. Area is the standard cells without taps. Every
 figure is from the stage reports of the run. The record of the top's placed runs
 describes runs 1 to 5, and the record of its routed runs runs 6 to 8. Run 7 is on the
@@ -151,3 +152,13 @@ in seven rounds of the flow's own global route.
      - legal
      - 22,205
      - 4,224.6
+   * - 8
+     - routed, filled, own extraction
+     - 354.672 x 362.88, spine 60
+     - -90.9 / 185.6
+     - -2,580.9
+     - 19.1 / 2.8
+     - 0 router markers
+     - legal
+     - 106,924 with fill and decaps
+     - 23,796.3 with fill and decaps

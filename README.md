@@ -11,15 +11,17 @@ spine of stations, crossbars and a front end.
 
 ![routed slice](runs/slice_route.png)
 
-The routed slice, routing metals only (above); the placed top is in runs/top_place.png.
+The routed slice, routing metals only (above); the placed top is in runs/top_place.png and the routed top in runs/top_route.png.
 
 The design is **not signed off**. The slice is routed, filled and streamed to GDS, and
 its full sign-off run, repeated in this pass, ends with 25 checks passed and two open,
 each in signoff/pending: rtl, where the check pairs two store-queue rows with RTL
 entries of the same name, and electrical, seven pins over the slew limit. The top is
 placed, given its clock tree and globally routed with no overflow on the routed slice's
-views (run 8); its detailed route was stopped in its seventh pass with 1,142 markers
-left, and its GDS and sign-off run are not done. The RTL is
+views (run 8). Its detailed route took 5 h 10 min, from 20,106 markers after the first
+pass to none after pass 32, the last hundreds of them all in two small crowded areas of
+the spine. The top is filled and streamed to GDS (`make top-gds`), and on its own
+extraction misses setup at SS by 90.9 ps. Its sign-off run is not done. The RTL is
 frozen (the specification, section RTL freeze).
 
 ## Targets and results
@@ -32,6 +34,8 @@ frozen (the specification, section RTL freeze).
 | slice static IR drop | 0.5% | 0.27% (1.69 mV), power 33.05 mW at SS | same run |
 | top timing at global route, on the slice's routed views | no negative slack | setup +10.1 ps SS, +187.4 ps FF; hold +12.4 / +5.1 ps; no overflow after seven congestion rounds | `make top-route`, run 8, runs/top_route.rst |
 | top crossbar congestion at placement (global route, no congestion rounds) | | 8,340 overflow, from 168,045 in run 7 | scratch readings of run 8, runs/top_route.rst |
+| top detailed route | no marker | 0 markers after 32 passes (5 h 10 min, 12 threads); GDS of 217 cells | `make top-gds`, run 8, runs/top_route.rst |
+| top timing routed, the flow's own extraction (both corners in one session) | no negative slack | setup -90.9 ps SS (TNS -2,580.9 ps), +185.6 ps FF; hold +19.1 / +2.8 ps | final stage of run 8, runs/top_route.rst |
 | conflict-free stream | 64 cycles | 64 (`bench_stream_cycles`) | `make bench-top`, run `test=workload` |
 | load latency to the lane's capture | at most 11 cycles | 9 (`bench_load_latency`) | `make bench-top`, run `test=workload` |
 | slice utilization (cells, taps and macros over the L-shaped core) | 52% | 51.9% placed, 55.4% routed | `make target-utilization` |
@@ -44,7 +48,7 @@ frozen (the specification, section RTL freeze).
 | slice cells | about 22,000 (estimate) | 13,168 at synthesis, 15,773 placed | sign-off run of the slice |
 | top cells | about 17,000 (estimate) | 16,102 at synthesis, 20,965 placed, 22,205 at global route (run 8) | runs/top_synth.rst, runs/top_table.rst |
 | access order | conflict-free for x = 0..5 | 258,048 of 258,048 cases | `make model` |
-| top IR drop, flat timing, channels, top GDS | | not run on routed data yet | |
+| top IR drop, flat timing, channels | | not run on routed data yet | |
 
 The slice is well under the plan's estimate of 22,000 cells even at the largest queue
 depth the plan allows (24); nothing was added to reach a size.
@@ -104,22 +108,35 @@ five minutes), `make slice-place`, `make top-place`, `make coverage`.
 The sign-off rows that fail stand in signoff/pending with their figures.
 
 - Slice, electrical: seven pins over the 320 ps slew limit at SS on the SRAM write-data
-  nets (worst 399.7 ps). Two repair trials on the routed slice did not come out clean:
-  one stalled at 368 router markers, the other routed clean but left one pin at 323.6 ps
-  and changed every port timing table (runs/slice_eco.rst). The repair waits for a
-  second round.
+  nets (worst 399.7 ps). The route stage's reroute after hold repair takes these nets
+  around the crowded strip under the SRAMs at twice their length, and nothing repairs
+  slew after it. Two repair trials on the routed slice did not come out clean
+  (runs/slice_eco.rst). A second slew repair after that reroute cleared every slew item
+  in a trial rerun of the whole slice (runs/slice_fixes.rst).
 - Slice, rtl: 61 of 4,880 registers differ by name only. Synthesis widens the store
   queue's address and index memories into rows of eight entries, and the check pairs
   rows 1 and 2 with RTL entries 1 and 2; with entry names it proves them
-  (runs/slice_rtl_registers.rst). Mapping those memories before synthesis widens them
-  keeps the generic netlist and gives entry names; it waits for the next slice
-  synthesis.
+  (runs/slice_rtl_registers.rst). Mapping those memories with `memory -nowiden` in
+  synthesis's canonicalize hook passed the item in the same trial rerun.
+- Neither slice fix is in the flow yet. The trial rerun failed on three new points of
+  its layout: six M4 shorts at the fourth SRAM's pin edge, hold in shift mode from
+  `scan_en` (-2.8 ps at SS, -7.0 ps at TT) and 82 ps of clock slew at the lane data input
+  registers (runs/slice_fixes.rst). Every change to the slice's views also reruns the
+  top.
+- Slice, shift mode: no stage of the slice flow times `scan_en`, so no stage repairs hold
+  on its paths. The committed slice's worst hold in shift mode is +3.1 ps at sign-off,
+  with no repair behind it.
 - Slice utilization is 55.4% routed against the plan's 52%, after 1,041 hold buffers,
   131 repair buffers and the clock tree.
-- Top: detailed routing, fill, GDS, the sign-off run, the drop analysis and flat timing
-  on routed data are not done. Run 8's detailed route went from 20,106 markers after its
-  first pass to 1,142 after its sixth, at 8 to 27 minutes a pass on 12 threads, and was
-  stopped (runs/top_route.rst). The
+- Top: the sign-off run, the drop analysis and flat timing on routed data are not done.
+  The routed top misses setup at SS by 90.9 ps on the flow's own extraction, against
+  +10.1 ps at global route; its worst paths are not read yet. Run 8's detailed route
+  took 5 h 10 min on 12 threads (runs/top_route.rst).
+  From its tenth pass on, all its markers lay in two areas of 10 by 20 um at the
+  spine's middle, where the data select cells of stations 4 and 5 stand at 65% to 71%
+  of the area with 17 to 18 pins a square micron, against 3 nearby. The passes there
+  run on one or two threads, 4 to 18 minutes each. The pile is made in the place
+  stage's repair step, mostly of BUFx16f repair buffers, and why is not read yet. The
   crossbar's buses now take places spread over the spine, which cleared the global
   route's overflow, at 4,224.6 um2 of cells against 3,036.3 in run 7.
 - The budget table's column before the rebudget needs flat timing on the routed top.
