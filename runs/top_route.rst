@@ -670,9 +670,38 @@ extraction, in one session with both corners:
      - 
      - 311.4 to 316.8 ps (skew 5.4 ps)
 
-The top therefore misses setup at SS by 90.9 ps once routed. Its worst paths were not
-read in this pass, and the top's sign-off run, which extracts and times each corner in
-a session of its own, was not started.
+The top therefore misses setup at SS by 90.9 ps once routed. The top's sign-off run,
+which extracts and times each corner in a session of its own, was not started.
+
+The worst paths were read in a scratch session on the final database with its SPEF at
+SS alone (``report_checks``, 200 path groups, one path an endpoint). 155 of those
+endpoints miss, spread over all eight stations (35 in station 4, 33 in station 6, 5 to 19
+in each of the others). The worst, excerpted:
+
+::
+
+   Fanout   Cap  Slew  Delay    Time  Description
+                         0.0     0.0  clock clk (rise edge)
+                       534.0   534.0  clock network delay (propagated)
+      2     3.0  49.9   77.6   611.5  u_station7/src_direct[6]$_SDFF_PP0_/QN (SDFHx1)
+      1    31.4 259.9  103.9   715.4  u_station7/_0759_/Y (INVx1)
+      6    17.2  83.6  122.7   838.1  u_station6/_0886_/Y (OR2x2)
+      9    24.2  46.9   57.2   895.3  u_station6/load_slew8675/Y (BUFx6f)
+      9    38.7  68.6   38.8   934.1  u_station6/load_slew8674/Y (BUFx6f)
+     13    26.2  22.2   76.0  1010.1  u_station6/u_sreq_data_select/load_slew8671/Y (BUFx12f)
+      1    23.5 199.0  163.2  1173.2  u_station6/u_sreq_data_select/_522_/Y (AO22x1)
+      1    11.3 104.7  146.8  1320.1  u_station6/u_sreq_data_select/_525_/Y (OR4x1)
+                       452.2  1266.0  clock network delay (propagated), capture
+                        27.7  1268.7  clock reconvergence pessimism
+                       -28.7  1240.0  library setup time (after -25.0 uncertainty)
+                               -90.9  slack (VIOLATED)
+
+Two things stand out. The capture register's clock arrives 81.8 ps before the launching
+one's, 54.1 ps after the pessimism is given back, in a tree whose register arrivals at SS
+spread by 85.5 ps. And single-strength cells drive the routed wires across the spine: the
+INVx1 drives 31.4 fF at 259.9 ps of slew, and the select's AO22x1 drives 23.5 fF at
+199.0 ps. The next pass balances the top's register tree and repairs these drivers on
+the routed database, as an ECO stage.
 
 Netlists of run 8
 ~~~~~~~~~~~~~~~~~

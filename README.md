@@ -130,7 +130,9 @@ The sign-off rows that fail stand in signoff/pending with their figures.
   131 repair buffers and the clock tree.
 - Top: the sign-off run, the drop analysis and flat timing on routed data are not done.
   The routed top misses setup at SS by 90.9 ps on the flow's own extraction, against
-  +10.1 ps at global route; its worst paths are not read yet. Run 8's detailed route
+  +10.1 ps at global route. 155 endpoints miss, over all eight stations. The worst
+  path loses 54 ps to the register tree's skew and runs through single-strength drivers
+  on the routed wires across the spine (runs/top_route.rst). Run 8's detailed route
   took 5 h 10 min on 12 threads (runs/top_route.rst).
   From its tenth pass on, all its markers lay in two areas of 10 by 20 um at the
   spine's middle, where the data select cells of stations 4 and 5 stand at 65% to 71%
