@@ -691,9 +691,11 @@ in each of the others). The worst, excerpted:
      13    26.2  22.2   76.0  1010.1  u_station6/u_sreq_data_select/load_slew8671/Y (BUFx12f)
       1    23.5 199.0  163.2  1173.2  u_station6/u_sreq_data_select/_522_/Y (AO22x1)
       1    11.3 104.7  146.8  1320.1  u_station6/u_sreq_data_select/_525_/Y (OR4x1)
-                       452.2  1266.0  clock network delay (propagated), capture
+                       813.8   813.8  clock clk (rise edge)
+                       452.2  1266.0  clock network delay (propagated)
+                       -25.0  1241.0  clock uncertainty
                         27.7  1268.7  clock reconvergence pessimism
-                       -28.7  1240.0  library setup time (after -25.0 uncertainty)
+                       -28.7  1240.0  library setup time
                                -90.9  slack (VIOLATED)
 
 Two things stand out. The capture register's clock arrives 81.8 ps before the launching
