@@ -113,13 +113,16 @@ gatesim-fails: $(GATESIM_CELLS)
 	  --top vlsu_slice --chain 2 --position 400 --mode short --output $(GATESIM_DAMAGE)/slice_short.v
 	python3 $(ROOT)/tests/cases/scan_damage.py --cells $(GATESIM_MODELS) --netlist $(TOP_NETLIST) \
 	  $(SLICE_NETLIST) --top vlsu --chain 49 --position 300 --mode break --output $(GATESIM_DAMAGE)/top_break.v
+	python3 $(ROOT)/tests/cases/scan_damage.py --cells $(GATESIM_MODELS) --netlist $(TOP_NETLIST) \
+	  $(SLICE_NETLIST) --top vlsu --chain 50 --position 10 --mode stray --output $(GATESIM_DAMAGE)/top_stray.v
 	python3 $(ROOT)/tests/cases/gate_reset_damage.py --cells $(GATESIM_MODELS) --netlist $(SLICE_NETLIST) \
 	  --top vlsu_slice --port lane_ld_valid --output $(GATESIM_DAMAGE)/slice_reset.v
 	python3 $(ROOT)/tests/cases/gate_reset_damage.py --cells $(GATESIM_MODELS) --netlist $(TOP_NETLIST) \
 	  $(SLICE_NETLIST) --top vlsu --port cmd_ready --output $(GATESIM_DAMAGE)/top_reset.v
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j $(GATESIM_THREADS) --output-sync=target gatesim-damaged-slice-shift \
-	  gatesim-damaged-top-shift gatesim-damaged-slice-fourstate gatesim-damaged-top-fourstate || status=1; \
+	  gatesim-damaged-top-shift gatesim-damaged-top-stray gatesim-damaged-slice-fourstate \
+	  gatesim-damaged-top-fourstate || status=1; \
 	exit $$status
 
 # $(call gatesim_expect_fail,TARGET,SETTINGS,LOGS,MESSAGES) runs a check that must fail,
@@ -133,11 +136,12 @@ define gatesim_expect_fail
 	done
 endef
 
-.PHONY: gatesim-damaged-slice-shift gatesim-damaged-top-shift gatesim-damaged-slice-fourstate \
-  gatesim-damaged-top-fourstate
+.PHONY: gatesim-damaged-slice-shift gatesim-damaged-top-shift gatesim-damaged-top-stray \
+  gatesim-damaged-slice-fourstate gatesim-damaged-top-fourstate
 
 DAMAGED_SHORT = GATESIM_RUN=$(GATESIM_RUN)_damaged/short SLICE_NETLIST=$(GATESIM_DAMAGE)/slice_short.v
 DAMAGED_BREAK = GATESIM_RUN=$(GATESIM_RUN)_damaged/break TOP_NETLIST=$(GATESIM_DAMAGE)/top_break.v
+DAMAGED_STRAY = GATESIM_RUN=$(GATESIM_RUN)_damaged/stray TOP_NETLIST=$(GATESIM_DAMAGE)/top_stray.v
 DAMAGED_SLICE_RESET = GATESIM_RUN=$(GATESIM_RUN)_damaged/reset SLICE_NETLIST=$(GATESIM_DAMAGE)/slice_reset.v
 DAMAGED_TOP_RESET = GATESIM_RUN=$(GATESIM_RUN)_damaged/reset TOP_NETLIST=$(GATESIM_DAMAGE)/top_reset.v
 
@@ -148,6 +152,12 @@ gatesim-damaged-slice-shift:
 gatesim-damaged-top-shift:
 	$(call gatesim_expect_fail,gatesim-top-shift,$(DAMAGED_BREAK),$(GATESIM_DAMAGE)/break/top_shift/*.log,\
 	  "FAIL chain 49: breaks after" "FAIL chain 49: no length")
+
+# A scan input that reaches a flop's data pin has a mission path, which the mission SDC's
+# false path on the scan inputs would hide.
+gatesim-damaged-top-stray:
+	$(call gatesim_expect_fail,gatesim-top-shift,$(DAMAGED_STRAY),$(GATESIM_DAMAGE)/stray/top_shift/*.log,\
+	  "FAIL chain 50: scan_in.50. also reaches")
 
 gatesim-damaged-slice-fourstate:
 	$(call gatesim_expect_fail,gatesim-slice-fourstate,$(DAMAGED_SLICE_RESET),\

@@ -30,6 +30,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "bits of the command packet that no kind uses: the interface description (Command link) says unused bits are ignored; a configuration value keeps 13 bits, and the widest configuration register has 5"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "a scan input drives only a chain's first scan data pin, inside the slice for these; with scan_en held at 0 in mission mode no flop selects it, which the slice's timing view does not show at the top, so the mission SDC gives the scan inputs a false path; the shift mode times them as synchronous inputs"
+
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "vlsu_addr_gen"

@@ -112,6 +112,30 @@ class Connectivity:
         return ends
 
 
+    # Loads that a scan input's net reaches, through buffers and inverters, other than a
+    # chain's first scan data pin, a child block's scan input or a scan output port. The
+    # mission SDC gives the scan inputs a false path on the ground that they have none.
+    def strays(self, net, seen=None):
+        seen = set() if seen is None else seen
+        if net in seen:
+            return []
+        seen.add(net)
+        found = [port for port in self.out_ports[net] if not SCAN_OUT.match(port)]
+        for instance, pin in self.loads[net]:
+            master = self.module.instances[instance][0]
+            if PASS_THROUGH.match(master) or INVERTER.match(master):
+                output = self.pin_net(instance, "Y")
+                if output is not None:
+                    found.extend(self.strays(output, seen))
+            elif SCAN_FLOP.match(master) and pin == "SI":
+                continue
+            elif SCAN_IN.match(pin) and not master.startswith(("SDF", "ICG")):
+                continue
+            else:
+                found.append(f"{plain(instance)}.{pin}")
+        return found
+
+
 # TRACE
 class Tracer:
     def __init__(self, modules, cell_pins):
@@ -134,6 +158,11 @@ class Tracer:
         net = nets.find(f"scan_in[{index}]")
         visited = set()
         where = f"scan_in[{index}]"
+        strays = nets.strays(net) if net is not None else []
+        if strays:
+            chain.problems.append(f"scan_in[{index}] also reaches {', '.join(strays[:3])}"
+                                  + (f" and {len(strays) - 3} more" if len(strays) > 3 else "")
+                                  + ", off the scan path")
         while True:
             if len(nets.drivers[net]) != 1:
                 chain.problems.append(f"the net after {where} has {len(nets.drivers[net])} drivers: "

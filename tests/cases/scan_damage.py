@@ -37,7 +37,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chain", type=int, required=True)
     parser.add_argument("--position", type=int, required=True)
-    parser.add_argument("--mode", choices=["short", "break"], required=True)
+    parser.add_argument("--mode", choices=["short", "break", "stray"], required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -64,6 +64,13 @@ def main():
         text = set_pin(text, flop, "SI", module.instances[flop][1]["QN"][0])
         print(f"scan_damage: chain {args.chain} skips {chain.flops[args.position]}, "
               f"{len(chain.flops) - 1} flops left")
+    elif args.mode == "stray":
+        # The chain's scan input also drives the data pin of the flop at the position
+        if chain.flops[0] not in names:
+            raise SystemExit(f"scan_damage: chain {args.chain} starts inside a child block")
+        scan_net = module.instances[names[chain.flops[0]]][1]["SI"][0]
+        text = set_pin(text, flop, "D", scan_net)
+        print(f"scan_damage: scan_in[{args.chain}] also drives {chain.flops[args.position]}.D")
     else:
         text = set_pin(text, flop, "SI", "1'b0")
         print(f"scan_damage: chain {args.chain} breaks at {chain.flops[args.position]}, "
