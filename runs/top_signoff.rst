@@ -1,0 +1,93 @@
+Sign-off runs of the top
+========================
+
+First full run, run 8
+---------------------
+
+``signoff run signoff/vlsu.toml --record -j 12`` (signoff 1.6d) on run 8's final
+database and GDS (``make top-gds``), with the slice's routed views and its sign-off run
+beside it, took 39 min 34 s. Both modes, ``func`` and ``shift``, were timed at SS, TT and
+FF. Verdict: SIGNOFF FAIL, 22 checks passed; failed: structure, crossings, electrical,
+slack, gatesim, ir; open: levels. Its figures are in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - lock, placement, size, grid, design, equiv, macros, bench, parasitics, corners,
+       coverage, rtl, power, exceptions, clocks, constrained, sdc, routing, lvs, mutants,
+       goals
+     - pass
+     - power 287.6 mW (264.4 mW of it the eight slices' own runs); clock latency 498.0 ps
+       at SS, skew 78.2 ps, port skew 48.4 ps, clock slew 33.6 ps; mutants 90% and 90%
+   * - drc
+     - pass
+     - 0 markers in the judged rules, on 267 of the die's 1,332 windows; 98,200 markers
+       in 16 rules that stock blocks break too, not judged
+   * - structure
+     - fail
+     - 30 unread inputs: the command packet's unused bits
+   * - crossings
+     - fail
+     - 48 unlisted: each scan input into a slice's scan input, in mission mode
+   * - electrical
+     - fail
+     - slew: 49 pins over 320 ps at SS, worst 422.5 ps at ``u_station5/_0970_/D``; 1 at TT
+       (320.4 ps), 2 at FF (324.9 ps); the same in both modes
+   * - slack
+     - fail
+     - setup -90.9 ps at SS in ``func``, 155 of 9,070 endpoints (TNS -2,581 ps);
+       hold -45.0 ps at SS in ``shift``, -39.4 TT, -34.5 FF, 4 endpoints, all from
+       ``scan_in[50]`` to the front end's command skid register
+   * - gatesim
+     - fail
+     - 23 of 24: ``final/test=mixed,seed=10`` from every start
+   * - ir
+     - fail
+     - 4.12% (26.0 mV) on VDD, 4.00% (25.2 mV) on VSS, against 2%
+   * - levels
+     - open
+     - the slice's own run is OPEN
+
+The flow's own extraction had read the same setup figure (-90.9 ps at SS), so the final
+stage's timing and sign-off's agree on this database.
+
+What each miss comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- structure and crossings: configuration. The interface description (Command link) says
+  that unused packet bits are ignored, and the scan inputs carry nothing in mission mode.
+  Both are listed in the top's sign-off configuration, with their reasons.
+- electrical, ir and the detailed route's slow tail have one cause. The slew misses lie in
+  station 5's data selects, the worst drop is at (204.4, 170.4) um, and of the 14,517
+  cell supply pins below 2% drop, the densest 20 um squares lie at x 160 to 200 um,
+  y 160 to 200 and 80 to 100: the crowded areas of the route record. A replay of the
+  place stage's repair step, one probe of cell area after each of its steps, showed the
+  pile appearing in one step. In a 10 by 20 um window at (180, 160) um cell area was 21%
+  before the first ``detailed_placement`` and 68% after it. The cells came from 20 um
+  further down in the same station region, and a 12 by 20 um area there went from 33% to
+  3%. The station regions are only 14% to 24% full. Rerun on the same database with
+  the regions taken off, the same legalisation moved no cell more than 3.9 um (37.3 um
+  with them) and made no pile. Run 9 drops the regions before that step.
+- slack, setup: sizing alone closes it on the routed wires. A trial of the ECO stage on
+  the routed database (repair of slew, then setup with 10 ps of margin) read +10.0 ps on
+  the estimate after 112 resizings and 209 slew buffers.
+- slack, hold in ``shift``: the mission SDC gives the scan inputs a false path, and the
+  flow times only that SDC, so no stage repaired their hold. Run 9's flow keeps their
+  hold in its own constraints.
+- gatesim: the mixed test ends its reset sequences with a one-cycle reset pulse, set by a
+  non-blocking assignment in the bench's main process at a rising edge. In the netlist
+  simulation (Verilator), a probe bound into the flattened netlist read ``rst_n`` low at
+  that same edge, as the scoreboard did, while the data of the ``cmd_ready`` register,
+  which passes through hold buffers, an OR4 and an AOI211 in the netlist, still read
+  high. So the register took the pulse one edge later than the scoreboard counted, and
+  ``cmd_ready`` was high after edge 0 of reset. The same netlist in Icarus Verilog with a
+  one-cycle pulse set the same way dropped ``cmd_ready`` after the edge that sampled the
+  pulse. Equivalence with the synthesized netlist passed, and the synthesized netlist,
+  whose register reads ``rst_n`` directly, passed the test. A bench that drives
+  ``rst_n`` at the falling edge passed this test on both netlists, but failed the reset
+  test's own check that a lane returns a credit in the first cycle of flush (seeds 7 and
+  11, on both netlists), so it was not taken; the item stays a listed miss.
+- levels: the slice's open items (its pending rows).
