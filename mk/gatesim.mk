@@ -125,12 +125,13 @@ gatesim-fails: $(GATESIM_CELLS)
 	  gatesim-damaged-top-fourstate || status=1; \
 	exit $$status
 
-# $(call gatesim_expect_fail,TARGET,SETTINGS,LOGS,MESSAGES) runs a check that must fail,
-# and whose logs must name the damage with every message, a regular expression each.
+# $(call gatesim_expect_fail,TARGET,SETTINGS,LOGS,MESSAGES[,LOG NAME]) runs a check that
+# must fail, and whose logs must name the damage with every message, a regular expression
+# each. Two damages of one check need log names of their own.
 define gatesim_expect_fail
-	@if $(MAKE) --no-print-directory $(1) $(2) > $(GATESIM_DAMAGE)/$(1).log 2>&1; then \
+	@if $(MAKE) --no-print-directory $(1) $(2) > $(GATESIM_DAMAGE)/$(or $(5),$(1)).log 2>&1; then \
 	  echo "gatesim-fails: $(1) passed a damaged netlist"; exit 1; fi
-	@grep -h "FAIL" $(GATESIM_DAMAGE)/$(1).log | head -5
+	@grep -h "FAIL" $(GATESIM_DAMAGE)/$(or $(5),$(1)).log | head -5
 	@for message in $(4); do \
 	  grep -q "$$message" $(3) || { echo "gatesim-fails: $(1) missed the damage: $$message"; exit 1; }; \
 	done
@@ -157,7 +158,7 @@ gatesim-damaged-top-shift:
 # false path on the scan inputs would hide.
 gatesim-damaged-top-stray:
 	$(call gatesim_expect_fail,gatesim-top-shift,$(DAMAGED_STRAY),$(GATESIM_DAMAGE)/stray/top_shift/*.log,\
-	  "FAIL chain 50: scan_in.50. also reaches")
+	  "FAIL chain 50: scan_in.50. also reaches",gatesim-top-stray)
 
 gatesim-damaged-slice-fourstate:
 	$(call gatesim_expect_fail,gatesim-slice-fourstate,$(DAMAGED_SLICE_RESET),\
