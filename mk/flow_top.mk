@@ -7,6 +7,8 @@ TOP_THREADS := 4
 # Routing runs alone at the end of the flow, and its detailed route took 33 minutes for
 # its first pass on four threads.
 TOP_ROUTE_THREADS := 12
+# The ECO's router keeps every unchanged net's wires, and runs beside other work.
+TOP_ECO_THREADS := 8
 TOP_RTL ?= $(ROOT)/rtl
 SLICE_ABSTRACT ?= $(BUILD)/slice/abstract
 SLICE_GDS ?= $(BUILD)/slice/final/vlsu_slice.gds
@@ -38,6 +40,8 @@ TOP_GRT_INPUTS = $(ROOT)/flow/common/session.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl global_route.tcl)
 TOP_ROUTE_INPUTS = $(ROOT)/flow/common/session.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl detail_route.tcl)
+TOP_ECO_INPUTS = $(ROOT)/flow/common/session.tcl \
+  $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl eco.tcl)
 TOP_FINAL_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/layout_picture.tcl \
   $(ROOT)/flow/common/layout_picture.py $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl final.tcl)
 TOP_GDS_INPUTS = $(SLICE_GDS) $(addprefix $(TOP_FLOW_DIR)/,gds.tcl stream.py)
@@ -58,7 +62,7 @@ endef
 
 top_run = $(TOP_ORFS) $(if $(2),NUM_CORES=$(2)) run RUN_SCRIPT=$(TOP_FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=top_$(1)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds
 top-synth:
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),,$(TOP_ORFS) clean_synth synth)
 
@@ -83,8 +87,13 @@ top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/grt.key,\
 	  $(call top_run,detail_route,$(TOP_ROUTE_THREADS)),$(TOP_ROUTE_THREADS))
 
-top-final: top-route
-	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.key,$(call top_run,final))
+# Repairs on the routed wires, with only the changed nets routed again
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.key,\
+	  $(call top_run,eco,$(TOP_ECO_THREADS)),$(TOP_ECO_THREADS))
+
+top-final: top-eco
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/eco.key,$(call top_run,final))
 
 top-gds: top-final
 	$(call top_stage,gds,$(TOP_GDS_INPUTS),$(TOP_STAMPS)/final.key,$(call top_run,gds))

@@ -17,7 +17,16 @@ top_pin_port_buffers
 # DESIGN RULES
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 top_spread_buffers
-top_join_regions
+
+# REGIONS
+# The stations' regions hold their cells together in global placement and in the bus
+# columns above. The legaliser then places a region's cells far from where they stand:
+# in run 8 it emptied a 12 by 20 um area of station 5 and stacked its cells at the
+# region's ends, up to 68% of the area with 17 to 18 pins a square micron, where the
+# detailed route spent most of its 5 h and the drop analysis read 4.1%. Without the
+# regions the same legalisation moved no cell more than 3.9 um and left no pile, so the
+# regions go once every cell stands in its place.
+top_drop_regions
 detailed_placement
 estimate_parasitics -placement
 top_report 3_2_repair_design

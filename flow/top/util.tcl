@@ -32,6 +32,29 @@ proc top_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_multicycle_path -setup 7 -from [get_ports scan_en]
   set_multicycle_path -hold 6 -from [get_ports scan_en]
+
+  # The mission SDC drops the scan inputs with a false path (a scan input reaches only a
+  # chain's first scan data pin). The shift mode times their hold from the same mean
+  # register arrival with no input delay, so the flow keeps their hold for repair: the
+  # exception is taken off and set again for setup alone.
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
+# Every region and its group go, and their cells with them join none
+proc top_drop_regions {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr count
+    }
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  utl::info FLW 955 "Regions dropped; $count cells left their groups."
 }
 
 proc top_save {odb} {
