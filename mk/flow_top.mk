@@ -41,7 +41,7 @@ TOP_GRT_INPUTS = $(ROOT)/flow/common/session.tcl \
 TOP_ROUTE_INPUTS = $(ROOT)/flow/common/session.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl detail_route.tcl)
 TOP_ECO_INPUTS = $(ROOT)/flow/common/session.tcl \
-  $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl eco.tcl)
+  $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl eco_extract.tcl eco.tcl)
 TOP_FINAL_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/layout_picture.tcl \
   $(ROOT)/flow/common/layout_picture.py $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl final.tcl)
 TOP_GDS_INPUTS = $(SLICE_GDS) $(addprefix $(TOP_FLOW_DIR)/,gds.tcl stream.py)
@@ -87,13 +87,14 @@ top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/grt.key,\
 	  $(call top_run,detail_route,$(TOP_ROUTE_THREADS)),$(TOP_ROUTE_THREADS))
 
-# Repairs on the routed wires, with only the changed nets routed again
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.key,$(call top_run,final))
+
+# Repairs on the routed wires, with only the changed nets routed again. A trial stage: its
+# database (5_3_eco.odb) does not feed the final stage yet.
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.key,\
-	  $(call top_run,eco,$(TOP_ECO_THREADS)),$(TOP_ECO_THREADS))
-
-top-final: top-eco
-	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/eco.key,$(call top_run,final))
+	  $(call top_run,eco_extract,$(TOP_ECO_THREADS)) && $(call top_run,eco,$(TOP_ECO_THREADS)),$(TOP_ECO_THREADS))
 
 top-gds: top-final
 	$(call top_stage,gds,$(TOP_GDS_INPUTS),$(TOP_STAMPS)/final.key,$(call top_run,gds))

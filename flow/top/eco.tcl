@@ -12,7 +12,18 @@ set block [ord::get_db_block]
 
 # Extraction reaches the timer only through a SPEF. The budgets' reference register is
 # picked from the timing as the SDC is read, so the SPEF is read before it and again
-# after it, for its loads.
+# after it, for its loads. The routed database's SPEF comes from a session of its own
+# (eco_extract.tcl), since extraction drops the router's patches.
+proc eco_read_spef {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  top_constraints
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc eco_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -35,7 +46,7 @@ proc eco_snapshot {} {
   return $cells
 }
 
-eco_extract $::env(RESULTS_DIR)/5_2_route.spef
+eco_read_spef $::env(RESULTS_DIR)/5_2_route.spef
 top_report 5_3_eco_start
 set before [eco_snapshot]
 
@@ -111,6 +122,18 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 global_connect
 top_check_supply
 
+# The routed database keeps the global route's guides of every net; only the cleared nets
+# keep theirs, so that the router has no other net to route.
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+utl::info FLW 962 "ECO: $kept routed nets keep their wires and lose their guides."
+top_save 5_3_eco_placed.odb
+
 # ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/top_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed]} {
@@ -118,5 +141,6 @@ if {![design_is_routed]} {
 }
 top_save 5_3_eco.odb
 
+# The database is saved before this extraction, which drops the router's patches.
 eco_extract $::env(RESULTS_DIR)/5_3_eco.spef
 top_report 5_3_eco

@@ -2,7 +2,7 @@ source $::env(TOP_FLOW)/util.tcl
 source $::env(TOP_FLOW)/clock.tcl
 source $::env(TOP_COMMON)/layout_picture.tcl
 set ::clock_tree_built 1
-top_load 5_3_eco.odb
+top_load 5_2_route.odb
 set block [ord::get_db_block]
 
 # FILL
@@ -24,7 +24,7 @@ top_save 6_final.odb
 
 # ROUTER VIOLATIONS
 set violations 0
-set report [open $::env(REPORTS_DIR)/top_eco_drc.rpt]
+set report [open $::env(REPORTS_DIR)/top_route_drc.rpt]
 foreach line [split [read $report] "\n"] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr violations
