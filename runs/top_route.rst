@@ -718,3 +718,59 @@ netlist simulations (``make gatesim-top-fourstate`` and ``make gatesim-top-shift
   the 230 cycles checked;
 - scan shift: all 52 chains traced and shifted clean in 3,548 cycles (468 s), the top's
   own four chains in the order that the breadth-first reorder wrote.
+
+Run 9: the pile's cause, and its route
+--------------------------------------
+
+The crowded areas of run 8 came from the first ``detailed_placement`` of the place stage's
+repair step (the top's sign-off record gives the probes). With the stations' regions the
+legaliser emptied areas inside station 5 and 4 and stacked their cells at the regions'
+ends; taken off before that step, the same legalisation moved no cell more than 3.9 um.
+Run 9 drops the regions (and their groups) once the bus columns and the spread have put
+every cell in place, and its flow times the scan inputs' hold, which the mission SDC's
+false path had kept from every repair. The run went from the floorplan (whose key
+changed with the flow's constraints) to the routed database in ``make top-gds`` of the
+run's branch, on the slice's routed views.
+
+- Repair step: largest legalisation move 3.9 um (run 8: 37.3 um), setup +1.0 ps at SS
+  after repair, 4,782 buffers spread.
+- Clock tree: +0.5 / +186.3 ps setup, hold +18.7 / +5.0 ps.
+- Global route with its two repair rounds: 7 min, no overflow after one congestion round
+  (run 8: seven), setup +10.9 ps at SS, hold +23.9 / +5.0 ps.
+- Detailed route on 12 threads: 1 h 35 min (run 8: 5 h 10 min), 0 markers after 7
+  passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers after it
+     - elapsed
+   * - 0
+     - 10,687
+     - 21 min 54 s
+   * - 1
+     - 1,909
+     - 31 min 5 s
+   * - 2
+     - 1,489
+     - 18 min 18 s
+   * - 3
+     - 89
+     - 9 min 51 s
+   * - 4 (guides tiles)
+     - 11
+     - 7 min 27 s
+   * - 5 (guides tiles)
+     - 11
+     - 1 min 35 s
+   * - 6 (stubborn tiles)
+     - 0
+     - 4 min 41 s
+
+Wire 951,971 um and 375,396 vias (run 8: 1,050,400 um and 439,670). The routed and filled
+top, on the final stage's own extraction before any ECO: setup -59.9 ps at SS (TNS
+-692.2 ps), +196.9 ps at FF; hold +22.0 ps at SS and -6.0 ps at FF. The worst setup path
+is a clock gate's enable: from ``u_station4/src_write`` to the enable of station 3's
+store data gate, whose clock arrives 181.5 ps before the launching register's (344.3
+against 525.8 ps), through three BUFx16f wire buffers across the spine and an AO22x1.

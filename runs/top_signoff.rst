@@ -91,3 +91,56 @@ What each miss comes from
   test's own check that a lane returns a credit in the first cycle of flush (seeds 7 and
   11, on both netlists), so it was not taken; the item stays a listed miss.
 - levels: the slice's open items (its pending rows).
+
+Full run on run 9
+-----------------
+
+The same command with ``-j 10`` on run 9's final database and GDS (the final stage on
+the routed database, before any ECO), with the configuration's new allowance for the
+command packet's unused bits and its crossing entry for the scan inputs, took 65 min
+(the ECO trial ran beside it). Verdict: SIGNOFF FAIL, 24 checks passed; failed: slack,
+electrical, ir, gatesim; open: levels. Each miss has its row in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 8
+     - run 9
+   * - structure, crossings
+     - fail (configuration)
+     - pass
+   * - setup, SS / TT / FF (func)
+     - -90.9 / +118.7 / +185.6 ps
+     - -59.9 / +134.1 / +196.9 ps, 41 endpoints at SS (TNS -692.2 ps)
+   * - hold, SS / TT / FF (func)
+     - +19.1 / +11.4 / +2.8 ps
+     - +22.0 / +5.7 / -6.0 ps, 59 endpoints at FF
+   * - hold in shift, worst corner
+     - -45.0 ps (scan inputs)
+     - -6.0 ps at FF (the same paths as in func)
+   * - slew over 320 ps at SS
+     - 49 pins, worst 422.5 ps
+     - 19 pins, worst 393.2 ps (port input buffer ``input7120``)
+   * - static drop, worst net
+     - 4.12% (VDD)
+     - 3.84% (VSS), 3.63% VDD
+   * - clock latency / skew / port skew / slew at SS
+     - 498.0 / 78.2 / 48.4 / 33.6 ps
+     - 483.0 / 45.0 / 25.7 / 23.3 ps
+   * - power at SS
+     - 287.6 mW
+     - 286.6 mW
+   * - drc (judged rules), lvs
+     - pass, pass
+     - pass, pass
+   * - netlist simulation
+     - 23 of 24 (mixed test, final netlist)
+     - 23 of 24 (the same)
+
+The worst drop now lies inside the slices beside the spine (slices 5 and 7 at x 272.5
+and 272.7 um), not at a pile of cells: the grid and its 192 feed points a net carry
+286.6 mW, of which the eight slices draw 264.4 mW, and the grid needs more feed or metal
+before the next run. The ECO stage (repair of slew, setup and hold on the routed wires,
+with only the changed nets routed again) is a trial in the flow: on run 9 it changed 211
+cells and read +10.0 ps of setup and +5.0 ps of hold on its estimate before routing.

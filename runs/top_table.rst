@@ -10,14 +10,17 @@ setup figures; hold is the worst hold slack before any clock tree or hold repair
 Overflow is the total over the gcell edges after a global route on M2 to M7 with ten
 rounds of congestion repair; run 1's route was stopped, and its figure is after two
 rounds. Run 6's placed report no longer routes, and its route after the tree did not
-finish. Only run 8 was detail-routed; its routed row is timed on the final stage's own
-extraction, with hold after repair, and its cells and area include fill and decaps; "legal" means
+finish. Runs 8 and 9 were detail-routed; their routed rows are timed on the final stage's own
+extraction, with hold after repair, and their cells and area include fill and decaps; "legal" means
 that ``check_placement`` found nothing. Area is the standard cells without taps. Every
 figure is from the stage reports of the run. The record of the top's placed runs
-describes runs 1 to 5, and the record of its routed runs runs 6 to 8. Run 7 is on the
+describes runs 1 to 5, and the record of its routed runs runs 6 to 9. Run 7 is on the
 routed slice's views; its overflow is from a reading with no congestion rounds. Run 8's
 placed overflow is from the same kind of reading, and its route after the tree cleared
-in seven rounds of the flow's own global route.
+in seven rounds of the flow's own global route. Run 9 is run 8 with the stations'
+regions dropped before the repair step's first legalisation and the scan inputs' hold
+timed in the flow; its placed and tree rows had no overflow reading, and its routed row
+is before the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -161,4 +164,44 @@ in seven rounds of the flow's own global route.
      - 0 router markers
      - legal
      - 106,924 with fill and decaps
+     - 23,796.3 with fill and decaps
+   * - 9
+     - placed
+     - 354.672 x 362.88, spine 60
+     - 2.8 / 220.2
+     - 0
+     - 23.7 / -5.6
+     - not read
+     - legal
+     - 20,965
+     - 4,004.7
+   * - 9
+     - clock tree
+     - 354.672 x 362.88, spine 60
+     - 0.5 / 186.3
+     - 0
+     - 18.7 / 5.0
+     - not read
+     - legal
+     - 22,078
+     - 4,193.3
+   * - 9
+     - global route, two repair rounds
+     - 354.672 x 362.88, spine 60
+     - 10.9 / 189.5
+     - 0
+     - 23.9 / 5.0
+     - 0 after 1 round
+     - legal
+     - 22,218
+     - 4,216.5
+   * - 9
+     - routed, filled, own extraction, no ECO
+     - 354.672 x 362.88, spine 60
+     - -59.9 / 196.9
+     - -692.2
+     - 22.0 / -6.0
+     - 0 router markers
+     - legal
+     - 113,218 with fill and decaps
      - 23,796.3 with fill and decaps
