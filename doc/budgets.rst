@@ -21,8 +21,10 @@ The placed slack column is the worst setup slack of any path from or to the grou
 placed slice with ideal clocks and placement parasitics, at SS and FF. The column before the
 rebudget takes the worst setup slack of any path through the group's pins of all eight
 slices, at SS and FF, from flat timing of both levels with extracted parasitics and built
-clock trees (``make flat-timing``, then ``make flat-budgets`` for the figures). It reads
-"not yet routed" until both levels are routed.
+clock trees (``make flat-timing``, then ``make flat-budgets`` for the figures), here on the
+routed slice and run 9 of the top before any ECO, with both levels' sign-off extraction.
+The slice's scan ports have no timed path in mission mode, where ``scan_en`` is held at
+0.
 
 .. list-table::
    :header-rows: 1
@@ -39,77 +41,77 @@ clock trees (``make flat-timing``, then ``make flat-budgets`` for the figures). 
      - 244
      - 30% of the cycle to the station
      - 372.6 / 462.9
-     - not yet routed
+     - 173.7 / 488.7
      - not yet
    * - ``spine_prd_*``
      - in
      - 244
      - 30% of the cycle to the station
      - 61.0 / 306.7
-     - not yet routed
+     - 130.7 / 437.7
      - not yet
    * - ``spine_ctl_*``
      - in
      - 244
      - 30% of the cycle to the station
      - 449.7 / 496.2
-     - not yet routed
+     - 314.4 / 577.3
      - not yet
    * - ``rst_n``, ``slice_id``
      - in
      - 244
      - from the station; ``slice_id`` is tied at the top
      - 460.6 / 503.5
-     - not yet routed
+     - 373.6 / 593.3
      - not yet
    * - ``spine_preq_*``
      - out
      - 244
      - 30% of the cycle to the station
      - 281.0 / 415.8
-     - not yet routed
+     - 371.2 / 571.4
      - not yet
    * - ``spine_srd_*``
      - out
      - 244
      - 30% of the cycle to the station
      - 344.4 / 442.7
-     - not yet routed
+     - 328.8 / 511.6
      - not yet
    * - ``spine_sts_*``
      - out
      - 244
      - 30% of the cycle to the station
      - 388.2 / 467.8
-     - not yet routed
+     - 524.6 / 648.7
      - not yet
    * - ``lane_st_valid``, ``lane_st_data``, ``lane_ld_credit``
      - in
      - 391
      - 366 outside the block and about 25 from the die edge
      - 9.8 / 191.4
-     - not yet routed
+     - 45.3 / 236.1
      - not yet
    * - ``lane_st_req_*``, ``lane_st_ready``, ``lane_ld_*``, ``lane_flush``
      - out
      - 391
      - 366 outside the block and about 25 from the die edge
      - 141.9 / 273.2
-     - not yet routed
+     - 105.5 / 256.8
      - not yet
    * - ``scan_in``
      - in
      - 244
      - as a spine port
      - 443.0 / 491.7
-     - not yet routed
+     - no timed path
      - not yet
    * - ``scan_out``
      - out
      - 244
      - as a spine port
      - 316.5 / 423.7
-     - not yet routed
+     - no timed path
      - not yet
 
 ``scan_en`` is held at 0 by case analysis in this mode and has no budget.
