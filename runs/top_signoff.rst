@@ -143,4 +143,11 @@ and 272.7 um), not at a pile of cells: the grid and its 192 feed points a net ca
 286.6 mW, of which the eight slices draw 264.4 mW, and the grid needs more feed or metal
 before the next run. The ECO stage (repair of slew, setup and hold on the routed wires,
 with only the changed nets routed again) is a trial in the flow: on run 9 it changed 211
-cells and read +10.0 ps of setup and +5.0 ps of hold on its estimate before routing.
+cells (69 slew buffers, 48 resizings, 81 hold buffers) and read +10.0 ps of setup and
++5.0 ps of hold on its estimate before routing, with 336 nets cleared. Its detailed
+route on 8 threads read 6,807 markers after pass 0 and 433 after pass 1, and pass 2 had
+stood at 30% for over 20 minutes when the session ended it; why 336 nets raise so many
+markers is not yet read. Two earlier versions failed: an incremental global route on the
+loaded database had not ended after 35 minutes (run 8), and a detailed route after an
+extraction in the same session read over a million markers in its first pass, since
+extraction drops the router's patches.

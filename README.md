@@ -150,8 +150,9 @@ The sign-off rows that fail stand in signoff/pending with their figures.
 - Top, slew: 19 pins over 320 ps at SS, worst 393.2 ps at a port input buffer.
 - The ECO stage (`make top-eco`) repairs those three on the routed wires and routes only
   the changed nets again. It is a trial and does not feed the final stage: on run 9 it
-  changed 211 cells and read +10.0 ps of setup on its estimate, and its detailed route
-  had not been judged when this pass ended (runs/top_signoff.rst). Its first two
+  changed 211 cells and read +10.0 ps of setup on its estimate; its detailed route read
+  6,807 markers after its first pass and 433 after its second, and was stopped in its
+  third at the end of this pass (runs/top_signoff.rst). Its first two
   versions failed: an incremental global route on the loaded database had not ended
   after 35 minutes, and a detailed route after extraction in the same session read
   over a million markers, since extraction drops the router's patches; the stage now
