@@ -24,3 +24,9 @@ top_supply_layer = "M5"
 [power]
 corner = "SS"
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline at 52% utilization: 5,894 um2 of cells, taps and macros on the
+# routed slice need an L-shaped core of 11,335 um2, about 144.6 x 89.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 13000
