@@ -232,22 +232,12 @@ module vlsu_port #(
   // A store stream requests no element while a load stream ahead of it in the
   // command queue still has elements to deliver. Later loads do not count, or
   // a store could wait for a load that waits for it.
-  logic [4:0]             store_limit;
   logic [COUNT_WIDTH-1:0] store_filled;
   logic                   store_room;
   logic                   store_allowed;
   logic                   store_request;
   logic                   store_take;
   logic [5:0]             request_count;
-
-  always_comb begin
-    if (store_limit_setting == 5'd0)
-      store_limit = 5'd1;
-    else if (store_limit_setting > 5'd16)
-      store_limit = 5'd16;
-    else
-      store_limit = store_limit_setting;
-  end
 
   assign store_allowed = (buffer_entry == head_entry) || head_store;
   assign store_request = buffer_valid && buffer_store && store_allowed && store_room;
@@ -289,12 +279,13 @@ module vlsu_port #(
   assign first_data_set = store_fill && fill_mark;
 
   vlsu_store_queue #(
-    .DEPTH (QUEUE_DEPTH)
+    .DEPTH        (QUEUE_DEPTH),
+    .MARK_REQUEST (LOOP_DELAY)
   ) u_store_queue (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .limit         (store_limit),
+    .limit         (store_limit_setting),
     .reserve       (store_request),
     .reserve_addr  (buffer_addr),
     .reserve_index (buffer_index),
@@ -497,6 +488,7 @@ module vlsu_port #(
       assert (!(load_retire && issue_done && issue_store));
       assert (!spine_prd_valid || (in_flight != 4'd0));
       assert (last_delivery == (delivered == 6'd63));
+      assert ((store_limit_setting != 5'd0) && (store_limit_setting <= 5'd16));
     end
   end
 

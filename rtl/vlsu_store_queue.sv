@@ -1,6 +1,7 @@
 // Store-data queue holding the address, index and data of requested store elements.
 module vlsu_store_queue #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter int MARK_REQUEST = 5    // request of each stream that can carry a mark
 ) (
   input  logic                         clk,
   input  logic                         rst,
@@ -79,6 +80,20 @@ module vlsu_store_queue #(
     end
   end
 
+  // MARKED ENTRIES
+  // A mark and fill select are kept only where a mark can land, and read as 0 elsewhere.
+  // The port counts requests modulo 64 from reset, where the pointers restart too, so the
+  // marked request of every stream lands in entry (64k + MARK_REQUEST) mod DEPTH.
+  function automatic logic [DEPTH-1:0] marked_entries();
+    logic [DEPTH-1:0] reached;
+    reached = '0;
+    for (int k = 0; k < DEPTH; k++)
+      reached[(k * 64 + MARK_REQUEST) % DEPTH] = 1'b1;
+    return reached;
+  endfunction
+
+  localparam logic [DEPTH-1:0] MARKED = marked_entries();
+
   // ENTRIES
   logic [12:0] addr [DEPTH];
   logic [5:0]  index [DEPTH];
@@ -93,9 +108,25 @@ module vlsu_store_queue #(
       if (reserve && reserve_ptr[i]) begin
         addr[i] <= reserve_addr;
         index[i] <= reserve_index;
-        mark[i] <= reserve_mark;
-        entry[i] <= reserve_entry;
       end
+    end
+
+    if (MARKED[i]) begin : g_mark
+      logic ready_mark;
+      logic fill_select;
+
+      always_ff @(posedge clk) begin
+        if (reserve && reserve_ptr[i]) begin
+          ready_mark <= reserve_mark;
+          fill_select <= reserve_entry;
+        end
+      end
+
+      assign mark[i] = ready_mark;
+      assign entry[i] = fill_select;
+    end else begin : g_unmarked
+      assign mark[i] = 1'b0;
+      assign entry[i] = 1'b0;
     end
 
     vlsu_clock_gate u_data_gate (

@@ -19,6 +19,9 @@ Results
    * - with the pauses, and with the front end's reset stretch as a row of ones
      - 27 of 30 caught, 1 proved equivalent
      - 18 of 20 caught, 2 proved equivalent, 1 set aside
+   * - with the store queue's unreachable marks and the port's second limit clamp removed
+     - 27 of 30 caught, 1 proved equivalent
+     - 18 of 20 caught, 2 proved equivalent, 1 set aside
 
 The survivor at ``vlsu_store_queue.sv:92`` (``mark[18]`` stuck at 1) was answered with a
 better test: in the stores run each lane in turn answers three of a store's first six
@@ -27,13 +30,23 @@ three offsets where a stream can start in the 24-entry store-data queue. A store
 ready too early is stepped without its data, and the load that follows fails the run.
 The mutant now fails ``test=stores,seed=4`` at edge 29,839.
 
+The last row is on the RTL that removes the marks and fill selects of the store-queue
+entries that no mark can reach, and the port's repeat of the front end's limit clamp.
+The draw moved with the RTL. The survivor at the fill-select term of entry 2 went with
+the logic it pointed at, and one at ``vlsu_port.sv:292`` took its place, so the counts
+are unchanged. The removal itself was checked with the twin comparison described below,
+with the previous RTL as the twin and the assertions kept in: no difference at any top
+output in the 337,734 edges of the twelve runs.
+
 Survivors
 ---------
 
 Each was built as a mutated copy of the RTL and run against all twelve runs, which pass,
 and against a twin of the clean design with the same inputs, comparing every top output
-at every edge after reset (about 338,000 edges, no difference; the same comparison finds
-thousands of differences for a mutant that the bench catches). That supports the
+at every edge after reset (337,734 edges, no difference). The copy changes every instance
+of the module, not only the drawn one, and leaves the assertions out as the mutant runs
+do. The same comparison finds differences in six of the twelve runs (24,301 edges of the
+stores run) for ``mark[18]`` stuck at 1, which the bench catches. That supports the
 arguments below; it is no proof.
 
 .. list-table::
@@ -41,13 +54,15 @@ arguments below; it is no proof.
 
    * - mutant
      - why no port shows it
-   * - ``vlsu_store_queue.sv:129``, entry 2's term of the fill-entry select stuck at 0
-     - a store stream makes 64 requests a port and its pointers restart at reset, so the
-       sixth request's mark lands only in entries 5, 13 and 21; entry 2 is never read
+   * - ``vlsu_port.sv:292``, bit 4 of ``request_count`` stuck at 0 in the mark compare
+     - the 22nd request of each stream is marked as well; its fill sets the ready-held bit
+       of the stream's own command entry, which the sixth request's fill has already set
+       and which is cleared only when the entry is written again after the stream retires
    * - ``vlsu_cmd_queue.sv:192``, bit 0 of ``issued`` stuck at 0
      - a load entry stays valid until its 64th delivery, and the other entry cannot
-       finish 64 issues before then, so the bit is never read as set
-   * - ``vlsu_store_queue.sv:126``, entry 11 reads index 15
+       finish 64 issues before then, so the bit is never read as set. The command queue's
+       retire invariant fails on it, but the mutant runs leave assertions out
+   * - ``vlsu_store_queue.sv:157``, entry 11 reads index 15
      - the index becomes only a write's tag, which comes back with no read valid and
        reaches no lane port; the slice's own ``spine_preq_tag`` would show it
    * - ``vlsu_port_issue.sv:111``, the reissue condition of ``hdr_bank`` inverted
@@ -57,6 +72,5 @@ arguments below; it is no proof.
      - the bank-order register is back at (0, 1) after the two takes of every sequence,
        and arbitrated streams never rotate it, so the extra restart changes nothing
 
-The first two point at logic that does no work in any reachable state (the marks and
-fill selects of 21 of the 24 store-queue entries, and the ``issued`` bits). Under the
-RTL freeze that change waits for the next pass, with this record as its reason.
+The ``issued`` bits behind the survivor at ``vlsu_cmd_queue.sv:192`` do no work in any
+reachable state, and are unchanged.

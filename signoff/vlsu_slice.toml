@@ -55,8 +55,3 @@ load_ff = 4.0
 module = "vlsu_addr_gen"
 text = ["increment <= load_wrap ? load_wrap_increment"]
 reason = "a generator would load a wrap increment only for a first element index of 62 or 63, but the start index is the rotation, which is 0 in the arbitrated mode and at most 14 in family 5, the only cases with one-sequence blocks"
-
-[[coverage.exclude]]
-module = "vlsu_port"
-text = ["else if (store_limit_setting > 5'd16)"]
-reason = "the front end clamps store_request_limit to the range 1 to 16 when it is written, so the slice never receives a value above 16"
