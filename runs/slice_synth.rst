@@ -4,8 +4,8 @@ Slice synthesis cell counts
 Synthesis runs through ORFS on ASAP7 with the slang front end, the SS libraries
 (``CORNER = WC``), LVT first then RVT and SLVT, no adder map, ``SYNTH_ARGS = -noabc``
 with ABC's speed script, flat, and ``DFFHQx4`` barred so that every flop maps to a
-``DFFHQN``. The counts are Yosys's, before scan, port buffers and repair. Command:
-``make slice-synth``.
+``DFFHQN``. The counts are Yosys's, before scan, port buffers and repair, and include the
+four SRAMs. The area leaves the SRAMs out. Command: ``make slice-synth``.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,6 @@ with ABC's speed script, flat, and ``DFFHQx4`` barred so that every flop maps to
      - cells
      - flops
      - clock gates
-     - macros
      - standard cell area (um2)
      - LVT / RVT / SLVT cells
    * - first full slice RTL, f4d6390
@@ -23,7 +22,6 @@ with ABC's speed script, flat, and ``DFFHQx4`` barred so that every flop maps to
      - 10,149
      - 3,486
      - 36
-     - 4
      - 1,708
      - 3,599 / 5,274 / 1,272
    * - port RTL 8b39a36
@@ -31,22 +29,36 @@ with ABC's speed script, flat, and ``DFFHQx4`` barred so that every flop maps to
      - 10,151
      - 3,486
      - 36
-     - 4
      - 1,707
      - 3,611 / 5,316 / 1,220
-   * - queue depth set in 72e25e4
+   * - queue depth set in 72e25e4 (runs 5 to 7)
      - 24
      - 12,941
      - 4,766
      - 52
-     - 4
      - 2,253
      - 4,853 / 6,502 / 1,582
+   * - lane inputs registered (run 8 and the first routed run)
+     - 24
+     - 13,172
+     - 4,833
+     - not recorded
+     - 2,281
+     - not recorded
+   * - store queue memories not widened (the second run)
+     - 24
+     - 13,196
+     - 4,833
+     - 52
+     - 2,283
+     - 4,944 / 6,529 / 1,719
 
-The cell counts include the four macros, and the area leaves them out. The plan expected
-about 22,000 cells; the first synthesis gave 10,149 at a depth of 16, and the depth of
-24 gives 12,941.
+The plan expected about 22,000 cells. The first synthesis gave 10,149 at a depth of 16,
+and the depth of 24, the largest that the plan allows, gives 12,941. Sign-off counts
+13,192 standard cells in the second run's synthesis, the table's 13,196 without the
+SRAMs.
 
-At a depth of 24 the slice holds 4,766 flops. With the four scan inputs that the
-interface gives a slice, each chain holds 1,191 or 1,192 flops, above the 1,000 that the
-specification's section Scan allows. The floorplan check fails this item.
+At a depth of 24 the slice holds 4,766 flops, and later 4,833. On the four scan inputs
+that the interface first gave a slice, each chain would hold 1,191 or 1,192 flops, above
+the 1,000 that the specification's section Scan allows, so the slice has six scan
+inputs from run 8 on (the record of the slice's placed runs).

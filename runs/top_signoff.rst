@@ -1,14 +1,15 @@
 Sign-off runs of the top
 ========================
 
-First full run, run 8
----------------------
+Every run is ``signoff run signoff/vlsu.toml`` (signoff 1.6d) on the run's final
+database and GDS from ``make top-gds``, with the slice's views and GDS beside it, both
+modes (``func`` and ``shift``) at SS, TT and FF. The runs with ``--record`` wrote their
+figures into the project's sign-off record.
 
-``signoff run signoff/vlsu.toml --record -j 12`` (signoff 1.6d) on run 8's final
-database and GDS (``make top-gds``), with the slice's routed views and its sign-off run
-beside it, took 39 min 34 s. Both modes, ``func`` and ``shift``, were timed at SS, TT and
-FF. Verdict: SIGNOFF FAIL, 22 checks passed; failed: structure, crossings, electrical,
-slack, gatesim, ir; open: levels. Its figures are in runs/signoff.csv.
+Run 8
+-----
+
+The run took 39 min 34 s on 12 jobs and ended SIGNOFF FAIL with 22 checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -16,90 +17,59 @@ slack, gatesim, ir; open: levels. Its figures are in runs/signoff.csv.
    * - check
      - result
      - figure
-   * - lock, placement, size, grid, design, equiv, macros, bench, parasitics, corners,
-       coverage, rtl, power, exceptions, clocks, constrained, sdc, routing, lvs, mutants,
-       goals
-     - pass
-     - power 287.6 mW (264.4 mW of it the eight slices' own runs); clock latency 498.0 ps
-       at SS, skew 78.2 ps, port skew 48.4 ps, clock slew 33.6 ps; mutants 90% and 90%
-   * - drc
-     - pass
-     - 0 markers in the judged rules, on 267 of the die's 1,332 windows; 98,200 markers
-       in 16 rules that stock blocks break too, not judged
    * - structure
      - fail
-     - 30 unread inputs: the command packet's unused bits
+     - 30 unread inputs, the command packet's unused bits
    * - crossings
      - fail
-     - 48 unlisted: each scan input into a slice's scan input, in mission mode
+     - 48 unlisted, each scan input into a slice's scan input in mission mode
    * - electrical
      - fail
-     - slew: 49 pins over 320 ps at SS, worst 422.5 ps at ``u_station5/_0970_/D``; 1 at TT
-       (320.4 ps), 2 at FF (324.9 ps); the same in both modes
+     - 49 pins over 320 ps at SS, worst 422.5 ps at ``u_station5/_0970_/D``
    * - slack
      - fail
-     - setup -90.9 ps at SS in ``func``, 155 of 9,070 endpoints (TNS -2,581 ps);
-       hold -45.0 ps at SS in ``shift``, -39.4 TT, -34.5 FF, 4 endpoints, all from
-       ``scan_in[50]`` to the front end's command skid register
+     - setup -90.9 ps at SS on 155 of 9,070 endpoints (TNS -2,581 ps), hold -45.0 ps at SS
+       in ``shift`` on 4 endpoints, from ``scan_in[50]`` to the front end's command skid
+       register
    * - gatesim
      - fail
-     - 23 of 24: ``final/test=mixed,seed=10`` from every start
+     - 23 of 24, ``final/test=mixed,seed=10`` from every start
    * - ir
      - fail
-     - 4.12% (26.0 mV) on VDD, 4.00% (25.2 mV) on VSS, against 2%
+     - 4.12% (26.0 mV) on VDD, 4.00% on VSS, against 2%
    * - levels
      - open
-     - the slice's own run is OPEN
+     - the slice's own run is open
+   * - drc, lvs and 20 others
+     - pass
+     - 0 markers in the judged rules on 267 of the die's 1,332 windows, power 287.6 mW
+       (264.4 mW of it the slices'), clock latency 498.0 ps at SS with 78.2 ps of skew
 
-The flow's own extraction had read the same setup figure (-90.9 ps at SS), so the final
-stage's timing and sign-off's agree on this database.
+Each miss and its fix:
 
-What each miss comes from
-~~~~~~~~~~~~~~~~~~~~~~~~~
+- Structure and crossings were configuration. The interface description (Command link)
+  says that unused packet bits are ignored, and the scan inputs carry nothing in mission
+  mode. The top's sign-off configuration lists both with their reasons.
+- The slew misses, the drop and the detailed route's slow tail share one cause. A replay
+  of the place stage's repair step, with a probe of cell area after each of its steps,
+  showed the pile appearing in its first ``detailed_placement``. In a 10 by 20 um window
+  at (180, 160) um the cell area went from 21% to 68%, with the cells taken from 20 um
+  further down in the same station region (33% to 3%), although the station regions are
+  only 14 to 24% full. With the regions taken off, the same legalisation moved no cell
+  more than 3.9 um (37.3 um with them) and made no pile. Run 9 drops the regions before
+  that step.
+- Setup closes by sizing on the routed wires. A trial of the ECO stage on the routed
+  database read +10.0 ps on its estimate after 112 resizings and 209 slew buffers.
+- The mission SDC gives the scan inputs a false path, and the flow timed only that SDC,
+  so no stage repaired their hold. Run 9's flow keeps their hold in its own constraints.
+- The netlist simulation failed on the bench's input timing (the last section).
 
-- structure and crossings: configuration. The interface description (Command link) says
-  that unused packet bits are ignored, and the scan inputs carry nothing in mission mode.
-  Both are listed in the top's sign-off configuration, with their reasons.
-- electrical, ir and the detailed route's slow tail have one cause. The slew misses lie in
-  station 5's data selects, the worst drop is at (204.4, 170.4) um, and of the 14,517
-  cell supply pins below 2% drop, the densest 20 um squares lie at x 160 to 200 um,
-  y 160 to 200 and 80 to 100: the crowded areas of the route record. A replay of the
-  place stage's repair step, one probe of cell area after each of its steps, showed the
-  pile appearing in one step. In a 10 by 20 um window at (180, 160) um cell area was 21%
-  before the first ``detailed_placement`` and 68% after it. The cells came from 20 um
-  further down in the same station region, and a 12 by 20 um area there went from 33% to
-  3%. The station regions are only 14% to 24% full. Rerun on the same database with
-  the regions taken off, the same legalisation moved no cell more than 3.9 um (37.3 um
-  with them) and made no pile. Run 9 drops the regions before that step.
-- slack, setup: sizing alone closes it on the routed wires. A trial of the ECO stage on
-  the routed database (repair of slew, then setup with 10 ps of margin) read +10.0 ps on
-  the estimate after 112 resizings and 209 slew buffers.
-- slack, hold in ``shift``: the mission SDC gives the scan inputs a false path, and the
-  flow times only that SDC, so no stage repaired their hold. Run 9's flow keeps their
-  hold in its own constraints.
-- gatesim: the mixed test ends its reset sequences with a one-cycle reset pulse, set by a
-  non-blocking assignment in the bench's main process at a rising edge. In the netlist
-  simulation (Verilator), a probe bound into the flattened netlist read ``rst_n`` low at
-  that same edge, as the scoreboard did, while the data of the ``cmd_ready`` register,
-  which passes through hold buffers, an OR4 and an AOI211 in the netlist, still read
-  high. So the register took the pulse one edge later than the scoreboard counted, and
-  ``cmd_ready`` was high after edge 0 of reset. The same netlist in Icarus Verilog with a
-  one-cycle pulse set the same way dropped ``cmd_ready`` after the edge that sampled the
-  pulse. Equivalence with the synthesized netlist passed, and the synthesized netlist,
-  whose register reads ``rst_n`` directly, passed the test. A bench that drives
-  ``rst_n`` at the falling edge passed this test on both netlists, but failed the reset
-  test's own check that a lane returns a credit in the first cycle of flush (seeds 7 and
-  11, on both netlists), so it was not taken; the item stays a listed miss.
-- levels: the slice's open items (its pending rows).
+Run 9
+-----
 
-Full run on run 9
------------------
-
-The same command with ``-j 10`` on run 9's final database and GDS (the final stage on
-the routed database, before any ECO), with the configuration's new allowance for the
-command packet's unused bits and its crossing entry for the scan inputs, took 65 min
-(the ECO trial ran beside it). Verdict: SIGNOFF FAIL, 24 checks passed; failed: slack,
-electrical, ir, gatesim; open: levels. Each miss has its row in signoff/pending.
+The run took 65 min on 10 jobs, with the configuration's new allowance for the command
+packet's unused bits and its crossing entry for the scan inputs. It ended SIGNOFF FAIL
+with 24 checks passed, and each miss had its row in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +88,7 @@ electrical, ir, gatesim; open: levels. Each miss has its row in signoff/pending.
      - +22.0 / +5.7 / -6.0 ps, 59 endpoints at FF
    * - hold in shift, worst corner
      - -45.0 ps (scan inputs)
-     - -6.0 ps at FF (the same paths as in func)
+     - -6.0 ps at FF, the same paths as in func
    * - slew over 320 ps at SS
      - 49 pins, worst 422.5 ps
      - 19 pins, worst 393.2 ps (port input buffer ``input7120``)
@@ -131,36 +101,29 @@ electrical, ir, gatesim; open: levels. Each miss has its row in signoff/pending.
    * - power at SS
      - 287.6 mW
      - 286.6 mW
-   * - drc (judged rules), lvs
-     - pass, pass
-     - pass, pass
    * - netlist simulation
-     - 23 of 24 (mixed test, final netlist)
-     - 23 of 24 (the same)
+     - 23 of 24
+     - 23 of 24 (the same test)
 
-The worst drop now lies inside the slices beside the spine (slices 5 and 7 at x 272.5
-and 272.7 um), not at a pile of cells: the grid and its 192 feed points a net carry
-286.6 mW, of which the eight slices draw 264.4 mW, and the grid needs more feed or metal
-before the next run. The ECO stage (repair of slew, setup and hold on the routed wires,
-with only the changed nets routed again) is a trial in the flow: on run 9 it changed 211
-cells (69 slew buffers, 48 resizings, 81 hold buffers) and read +10.0 ps of setup and
-+5.0 ps of hold on its estimate before routing, with 336 nets cleared. Its detailed
-route on 8 threads read 6,807 markers after pass 0 and 433 after pass 1, and pass 2 had
-stood at 30% for over 20 minutes when the session ended it; why 336 nets raise so many
-markers is not yet read. Two earlier versions failed: an incremental global route on the
-loaded database had not ended after 35 minutes (run 8), and a detailed route after an
-extraction in the same session read over a million markers in its first pass, since
-extraction drops the router's patches.
+The worst drop now lay inside the slices beside the spine (slices 5 and 7 at x 272.5 and
+272.7 um) rather than at a pile of cells. The grid and its 192 feed points a net carry
+286.6 mW, of which the slices draw 264.4 mW, so the grid needed more feed or metal, which
+run 10 gives it (the record of the top's routed runs).
 
-Full run on run 10, with the slice's second run
------------------------------------------------
+The ECO stage (repair of slew, setup and hold on the routed wires, with only the changed
+nets routed again) changed 211 cells on run 9 (69 slew buffers, 48 resizings, 81 hold
+buffers) and read +10.0 ps of setup and +5.0 ps of hold on its estimate. Its detailed
+route on 8 threads read 6,807 markers after pass 0 and 433 after pass 1, and pass 2 stood
+at 30% for over 20 minutes when the session ended it. It stays a trial outside the flow.
 
-Run 10 is the top with the denser grid, the global route stage's fitted layer RC and
-hold margin, and the swap stage (the route record gives each). The slice is its second
-run (the slice record, section Second trial), whose sign-off passed with its abstract
-unchanged. The top's GDS was streamed again with that slice's GDS, since the first run
-on run 10 read the previous slice's GDS inside the top and failed lvs on it. The same
-command with ``--record -j 10`` took 50 min and ended SIGNOFF PASS, 29 checks passed.
+Run 10
+------
+
+Run 10 is the top with the denser grid, the fitted layer RC, the 12 ps hold margin and
+the swap stage, signed off with the views and GDS of the slice's second run. The first
+run on run 10 had read the first run's slice GDS inside the top and failed lvs on it, so
+the top's GDS was streamed again with the new slice's. The run with ``--record`` on 10
+jobs took 50 min and ended SIGNOFF PASS with 29 checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -200,69 +163,46 @@ command with ``--record -j 10`` took 50 min and ended SIGNOFF PASS, 29 checks pa
      - pass
 
 The deck's stock rules, which sign-off reports and does not judge, marked 148,733 shapes
-on the windows against 79,118 on run 9; the denser grid's straps and vias lie in every
-window. The first run on run 10, before the swap stage, read setup -31.1 ps at SS on 14
-endpoints, three port input buffers over the slew limit (worst 344.7 ps), hold +5.2 ps at
-FF and a drop of 1.68%; it was stopped once the swap stage and the slice's second run
-were ready. A run on the swap stage's first database failed its parasitics check on 39
-nets without wires (the route record), and was stopped.
+against 79,118 on run 9, since the denser grid's straps and vias lie in every window.
+Two earlier runs on run 10 were stopped. The one before the swap stage read setup
+-31.1 ps at SS on 14 endpoints, three port input buffers over the slew limit (worst
+344.7 ps), hold +5.2 ps at FF and a drop of 1.68%. The one on the swap stage's first
+database failed its parasitics check on 39 nets without wires (the record of the top's
+routed runs gives the fix).
 
+The bench's input timing
+------------------------
 
-Netlist simulation: the bench's input timing
---------------------------------------------
+The mixed test of run 8 ended its reset sequences with a one-cycle reset pulse, set by a
+non-blocking assignment at a rising edge. In the Verilator netlist simulation the
+routed netlist's ``cmd_ready`` register, whose data passes through hold buffers, an OR4
+and an AOI211, took the pulse one edge later than the scoreboard counted. The
+synthesized netlist, whose register reads ``rst_n`` directly, passed, and the same
+netlist in Icarus Verilog dropped ``cmd_ready`` at the edge that sampled the pulse. The
+bench had changed the design's inputs at the rising edge that samples them, and the
+scenarios were aligned to Verilator's order for that case.
 
-The bench changed the design's inputs at the rising edge that samples them. The lanes
-and the sequencer drove theirs by non-blocking assignments at that edge, and the main
-process assigned ``rst_n`` and the lane settings after waking on it. In a small case in
-Verilator 5.046, a sampler, an RTL register and a register behind two inverters, all on
-``clk``, took such a value from an initial process at that same edge. The scenarios were
-aligned to that order, and the routed netlist's ``cmd_ready`` register, behind its gates,
-did not follow it.
-
-Every input of the design now changes at the falling edge. The main process waits on
-falling edges. The lanes and the sequencer still decide at the rising edge, into
-registers of their own, and drive the ports from those at the next falling edge. The
-scoreboard, the lanes and the watchdog sample at the rising edge, at which nothing that
-the bench drives moves. The clock starts high, so that rising edge n has n falling edges
-before it, and each step of the main process reaches the design at the edge at which the
-RTL simulation had taken it. The run waits one more cycle before its verdict, so that the
-scoreboard still judges the edge after the last step.
-
-Two probes bound into the bench for these runs, and not kept, checked the timing on the
-RTL (Verilator). One hashed every port of the design at each rising edge. The other
-counted changes of the bench's inputs to the design while ``clk`` was high and while it
-was low. Icarus Verilog 13 does not compile the bench (unpacked structures, selects of a
-function's result), so no run here is in Icarus.
+Every input of the design now changes at the falling edge. The lanes and the sequencer
+decide at the rising edge into registers of their own and drive the ports from those at
+the next falling edge, and the scoreboard, the lanes and the watchdog sample at the
+rising edge, at which nothing that the bench drives moves. The clock starts high, so
+that each step reaches the design at the edge at which the RTL simulation had taken it.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
-   * - port hash, all twelve runs, bench before and after
-     - equal hash, edge count and summary lines in every run
-   * - input changes while ``clk`` is high
-     - at every rising edge before (6,196 to 39,336 a run), none after
-   * - ``--only lock,design,bench``, top and slice
-     - pass, 15 of 15 bench items each
-   * - ``--only gatesim``, top
-     - 24 of 24 netlist items pass from seed1, seed2, seed3 and ones, and the check
-       fails on its pending row alone
-   * - ``--only gatesim``, slice
-     - pass, 24 of 24 items
-   * - ``--only coverage``, top and slice
-     - lines 680 of 680 and branches 266 of 266 (top), 457 of 457 and 186 of 186
-       (slice), as in the run on run 9
-   * - ``--only mutants``, top
-     - 27 of 30 and 18 of 20 caught, each mutant with the same verdict and run as in
-       the run on run 9
+   * - hash of every port at each rising edge, all twelve bench runs, before and after
+     - equal in every run
+   * - bench inputs that change while ``clk`` is high
+     - 6,196 to 39,336 a run before, none after
+   * - ``--only lock,design,bench``, coverage and mutants, top and slice
+     - pass, with the same figures and mutant verdicts as on run 9
+   * - ``--only gatesim``, top (run 9's netlists) and slice
+     - 24 of 24 items each
 
-In the top's netlist simulation, every start of both reset tests took 3 commands in the
-first ready cycle, and 3 to 10 credits came back in the first cycle of flush.
-
-The top's final database was being rebuilt for run 10 when these runs were made, so the
-top's netlist simulation ran on run 9's final database and synthesized netlist, from a
-view of the project whose ``build/top`` holds the saved copy of run 9. Its final netlist
-is the one on which the mixed test failed in the full run on run 9. The check's one
-failing item there is the pending row of that test, which signoff asks to remove since
-nothing fails under it.
+Icarus Verilog 13 does not compile the bench (unpacked structures, selects of a
+function's result), so no run of the new bench was made in Icarus. The top's check in
+this table ran on run 9's netlists, since run 10's were being built, and run 10's full
+sign-off then passed 24 of 24.

@@ -32,7 +32,7 @@ cells.
      - 8
 
 Each station is 1,149 cells, of which its two 64-bit selects are 368 each, and the front
-end is 1,016.
+end is 1,016. Sign-off counts 16,007 standard cells in the synthesis of run 10.
 
 Hierarchy
 ---------

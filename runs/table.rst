@@ -1,0 +1,505 @@
+Run table
+=========
+
+One row for each stage that a run of ``vlsu_slice`` or ``vlsu`` reached. The records of
+the runs give the cause of each change and its effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS SS / FF (ps)
+     - TNS SS (ps)
+     - hold SS / FF (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - utilization
+   * - slice
+     - 1
+     - placed
+     - -1.3 / 172.1
+     - -1.3
+     - not recorded / -7.9
+     - not recorded
+     - legal
+     - not recorded
+     - 2,022
+     - 43.3%
+   * - slice
+     - 2
+     - placed
+     - 21.4 / 204.7
+     - 0
+     - not recorded / -6.1
+     - 0
+     - legal
+     - not recorded
+     - 2,017
+     - 52.2%
+   * - slice
+     - 3
+     - placed
+     - 21.4 / 204.7
+     - 0
+     - not recorded / -6.1
+     - 0
+     - legal
+     - not recorded
+     - 2,017
+     - 52.2%
+   * - slice
+     - 4
+     - placed
+     - 5.8 / 196.6
+     - 0
+     - not recorded / -5.4
+     - not recorded
+     - legal
+     - not recorded
+     - 2,018
+     - 52.2%
+   * - slice
+     - 5
+     - placed
+     - 1.9 / 190.7
+     - 0
+     - not recorded / -7.4
+     - 0
+     - legal
+     - not recorded
+     - 2,652
+     - 51.5%
+   * - slice
+     - 6
+     - placed
+     - 9.8 / 191.4
+     - 0
+     - not recorded / 0.1
+     - 0
+     - legal
+     - not recorded
+     - 2,661
+     - 51.5%
+   * - slice
+     - 7
+     - placed
+     - 9.8 / 191.4
+     - 0
+     - not recorded / 0.1
+     - 0
+     - legal
+     - 13,061
+     - 2,661
+     - 51.6%
+   * - slice
+     - 8
+     - placed
+     - 97.7 / 256.4
+     - 0
+     - not recorded / 0.3
+     - not recorded
+     - legal
+     - 13,281
+     - 2,693
+     - 51.9%
+   * - slice
+     - first
+     - clock tree
+     - 39.5 / 260.1
+     - 0
+     - 7.3 / 4.0
+     -
+     - legal
+     - not recorded
+     - 3,027
+     - 50% (flow)
+   * - slice
+     - first
+     - global route, repaired
+     - 12.9 / 254.1
+     - 0
+     - 8.4 / 6.3
+     - 0
+     - legal
+     - not recorded
+     - not recorded
+     - not recorded
+   * - slice
+     - first
+     - routed, sign-off
+     - 6.8 / 254.0
+     - 0
+     - 5.4 / 3.1
+     -
+     - 0 router, 0 deck
+     - 15,773
+     - 3,039
+     - 55.4%
+   * - slice
+     - trial 1
+     - routed, sign-off
+     - 26.6 / 246.1
+     - 0
+     - -2.8 / -5.6 (shift)
+     -
+     - 6 router (M4 shorts)
+     - 15,770
+     - 3,046.5
+     - 55.5%
+   * - slice
+     - trial 2
+     - routed, final stage
+     - 6.7 / not recorded
+     - 0
+     - -0.0 / -0.0
+     -
+     - 0 router, 282 nets open
+     - not recorded
+     - not recorded
+     - not recorded
+   * - slice
+     - trial 3
+     - routed, sign-off
+     - 23.5 / 247.3
+     - 0
+     - -5.4 / -5.3
+     -
+     - 0 router, 0 deck
+     - 15,809
+     - 3,053.2
+     - 55.5%
+   * - slice
+     - second
+     - placed (trial 1's placement)
+     - 86.8 / 265.9
+     - 0
+     - 11.8 / -0.1
+     - 0
+     - not recorded
+     - 13,364
+     - 2,698.0
+     - not recorded
+   * - slice
+     - second
+     - clock tree (trial 3's)
+     - 3.1 / 251.6
+     - 0
+     - 4.1 / 2.9
+     -
+     - not recorded
+     - not recorded
+     - 3,020
+     - 50% (flow)
+   * - slice
+     - second
+     - global route, repaired
+     - 16.5 / 245.3
+     - 0
+     - 9.6 / 8.0
+     - 0
+     - not recorded
+     - 15,857
+     - not recorded
+     - not recorded
+   * - slice
+     - second
+     - routed, sign-off
+     - 25.9 / 250.2
+     - 0
+     - 13.4 / 2.8
+     -
+     - 0 router, 0 deck
+     - 15,857
+     - 3,058.2
+     - 55.6%
+   * - top
+     - 1
+     - placed
+     - 3.4 / 170.4
+     - 0
+     - 27.0 / 0.8
+     - 11,547 after two rounds
+     - legal
+     - 19,904
+     - 2,870
+     -
+   * - top
+     - 2
+     - placed
+     - 6.6 / 147.2
+     - 0
+     - 22.2 / 4.7
+     - 102
+     - legal
+     - 20,480
+     - 2,916
+     -
+   * - top
+     - 3
+     - placed
+     - 30.1 / 193.6
+     - 0
+     - 29.0 / 9.7
+     - 27
+     - legal
+     - 20,022
+     - 2,908
+     -
+   * - top
+     - 4
+     - placed
+     - 68.6 / 201.4
+     - 0
+     - 34.8 / 11.8
+     - 0
+     - legal
+     - 19,962
+     - 2,894
+     -
+   * - top
+     - 5
+     - placed
+     - 77.9 / 199.6
+     - 0
+     - 21.5 / 5.5
+     - 0
+     - legal
+     - 19,960
+     - 2,893
+     -
+   * - top
+     - 6
+     - placed
+     - 69.6 / 190.5
+     - 0
+     - 21.5 / 5.5
+     - not routed
+     - legal
+     - 20,003
+     - 2,900
+     -
+   * - top
+     - 6
+     - clock tree
+     - -49.0 / 151.1
+     - -144.5
+     - 5.0 / 2.7
+     - not routed
+     - legal
+     - 25,238
+     - 3,400
+     -
+   * - top
+     - 7
+     - placed
+     - 5.5 / 91.2
+     - 0
+     - 22.2 / -6.0
+     - 168,045 with no rounds
+     - legal
+     - not recorded
+     - not recorded
+     -
+   * - top
+     - 7
+     - clock tree
+     - -62.0 / 83.8
+     - -91.5
+     - 22.9 / 5.0
+     - not cleared
+     - legal
+     - not recorded
+     - not recorded
+     -
+   * - top
+     - 8
+     - placed
+     - 3.9 / 219.8
+     - 0
+     - 42.8 / -5.7
+     - 8,340 with no rounds
+     - legal
+     - 20,965
+     - 4,004.7
+     -
+   * - top
+     - 8
+     - clock tree
+     - 0.3 / 186.4
+     - 0
+     - 25.0 / 5.0
+     - 0 after 7 rounds
+     - legal
+     - 22,064
+     - 4,194.5
+     -
+   * - top
+     - 8
+     - global route, two repair rounds
+     - 10.1 / 187.4
+     - 0
+     - 12.4 / 5.1
+     - 0
+     - legal
+     - 22,205
+     - 4,224.6
+     -
+   * - top
+     - 8
+     - routed, filled, own extraction
+     - -90.9 / 185.6
+     - -2,580.9
+     - 19.1 / 2.8
+     -
+     - legal, 0 router
+     - 106,924 with fill and decaps
+     - 23,796.3 with fill and decaps
+     -
+   * - top
+     - 9
+     - placed
+     - 2.8 / 220.2
+     - 0
+     - 23.7 / -5.6
+     - not read
+     - legal
+     - 20,965
+     - 4,004.7
+     -
+   * - top
+     - 9
+     - clock tree
+     - 0.5 / 186.3
+     - 0
+     - 18.7 / 5.0
+     - not read
+     - legal
+     - 22,078
+     - 4,193.3
+     -
+   * - top
+     - 9
+     - global route, two repair rounds
+     - 10.9 / 189.5
+     - 0
+     - 23.9 / 5.0
+     - 0 after 1 round
+     - legal
+     - 22,218
+     - 4,216.5
+     -
+   * - top
+     - 9
+     - routed, filled, own extraction, no ECO
+     - -59.9 / 196.9
+     - -692.2
+     - 22.0 / -6.0
+     -
+     - legal, 0 router
+     - 113,218 with fill and decaps
+     - 23,796.3 with fill and decaps
+     -
+   * - top
+     - 10
+     - placed
+     - 1.6 / 222.3
+     - 0
+     - 23.7 / -5.5
+     - not read
+     - legal
+     - 20,971
+     - 4,008.5
+     -
+   * - top
+     - 10
+     - clock tree
+     - 0.2 / 190.0
+     - 0
+     - 22.5 / 5.0
+     - not read
+     - legal
+     - 22,063
+     - 4,196.4
+     -
+   * - top
+     - 10
+     - global route, two repair rounds, fitted layer RC
+     - 10.8 / 182.0
+     - 0
+     - 30.2 / 12.0
+     - 0 after 1 round
+     - legal
+     - 22,346
+     - 4,232.5
+     -
+   * - top
+     - 10
+     - routed, filled, own extraction, before the swap stage
+     - -31.1 / 190.9
+     - -108.7
+     - 27.3 / 5.2
+     -
+     - legal, 0 router
+     - 113,313 with fill and decaps
+     - 23,796.3 with fill and decaps
+     -
+   * - top
+     - 10
+     - routed, after the swap stage (17 cells to a faster flavour)
+     - 5.7 / 190.9
+     - 0
+     - 27.3 / 5.2
+     -
+     - legal, 0 router
+     - 113,313 with fill and decaps
+     - 23,796.3 with fill and decaps
+     -
+   * - top
+     - 10
+     - routed, sign-off
+     - 5.7 / 190.8
+     - 0
+     - 27.3 / 5.6
+     -
+     - 0 router, 0 in the judged deck rules
+     - 22,346
+     - 4,232.5
+     -
+
+Timing uses the mission-mode constraints with 25 ps of setup and 8 ps of hold
+uncertainty and 5% derates, 10% on the SRAMs from slice run 3. Placed rows have ideal
+clocks and placement parasitics, and their hold is read before any clock tree or hold
+repair. Later rows have propagated clocks, and their hold is after repair. Sign-off rows
+give the worst figure over both modes, and the top's "own extraction" rows come from its
+final stage. Overflow is the total over the gcell edges after a global route, on M2 to M5
+for the slice and on M2 to M7 with ten congestion rounds for the top, except where the
+row gives the rounds. "legal" means that ``check_placement`` found nothing, and an empty
+cell does not apply to the stage. Area counts the standard cells, with taps in the
+slice's placed and clock-tree rows and without them elsewhere, and with fill and decaps
+where marked. Utilization is the slice's
+cells, taps and SRAMs over its L-shaped core as the project's own check measures it, or
+the flow's own figure where marked.
+
+The slice's outline was 155.088 x 82.08 um in run 1, 139.968 x 75.6 um in runs 2 to 4
+and 139.968 x 86.4 um from run 5 on. The top's die was 334.8 x 319.68 um with a 40 um
+spine in run 1 and 354.672 x 362.88 um with a 60 um spine from run 2. Top runs 1 and 2
+used stand-in views of the slice, run 3 its placed views with two stand-in scan pins, runs
+4 to 6 its placed views and runs 7 to 10 the views of its first run. Run 10 was signed
+off with the views and GDS of the slice's second run, whose abstract is the same.
+
+The slice's first run is the routed run on the placement of run 8. Trials 1 to 3 carried
+the sign-off fixes, and the second run, which is the one signed off, reused the synthesis
+and placement of trial 1 and the clock tree of trial 3. Each run is described in one of
+these records:
+
+- Placed runs of the slice (runs 1 to 8)
+- The slice's first routed run (the first run, its slew repair trials and its register
+  names)
+- Sign-off fixes and the slice's second run (trials 1 to 3 and the second run)
+- Placed runs of the top (runs 1 to 5)
+- Routed runs of the top (runs 6 to 10)
+- Sign-off runs of the top (runs 8, 9 and 10)
