@@ -390,9 +390,47 @@ routing obstruction on M1 to M5.
 - Signals and supply stay on M1 to M5.
 
 Utilization is the area of the standard cells (taps included) and the macros over the
-L-shaped core, measured on the layout by the project's floorplan check.
+L-shaped core, measured on the routed slice by the project's target script. The target
+is 52%.
 
-Main sizes, from the placed runs:
+The outline is sized from the routed slice, not the placed one, since the clock tree,
+the hold buffers and the repairs after it add about a third to the synthesized cell
+area. We measured that growth on the four routed slices, from Yosys's cell area at
+synthesis (without the SRAMs) to the standard cell area of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed slice
+     - synthesized (um2)
+     - routed (um2)
+     - growth
+   * - first run
+     - 2,223.7
+     - 3,039.1
+     - 1.367
+   * - trial 1
+     - 2,226.3
+     - 3,046.5
+     - 1.368
+   * - trial 2
+     - 2,226.3
+     - 3,053.2
+     - 1.371
+   * - second run
+     - 2,226.3
+     - 3,058.2
+     - 1.374
+
+The RTL without the 42 unused store-queue flops synthesizes to 2,193.8 um2 of standard
+cells. At the mean growth of 1.370 the routed slice holds about 3,006 um2 of cells, 27
+um2 of taps and 2,809 um2 of SRAMs, 5,841 um2 in all, which needs 11,233 um2 of core at
+52%. With the core margin of 1.08 um and a notch of a third of the width by a quarter of
+the height, snapped to 0.432 um across and 2.16 um up, the nearest outline is 144.72 x
+88.56 um with a notch of 48.384 x 21.6 um. Its core is 11,272 um2, which gives 51.8% at
+the mean growth and 51.7% to 51.9% over the four runs' range. The die is 12,816 um2.
+
+Main sizes:
 
 .. list-table::
    :header-rows: 1
@@ -401,10 +439,11 @@ Main sizes, from the placed runs:
      - value
      - derived from
    * - slice outline
-     - 139.968 x 86.4 um, notch 46.656 x 21.6 um
-     - 52% utilization with 12,941 synthesized cells at D = 24 (51.9% placed)
+     - 144.72 x 88.56 um, notch 48.384 x 21.6 um
+     - 52% utilization on the routed slice, from the synthesized area and the measured
+       growth above
    * - macro band
-     - 93.3 x 43.1 um east of the notch
+     - 96.3 x 43.1 um east of the notch
      - four 16.72 x 42.0 um macros, two 8 um channels, 1.08 um gaps
    * - spine
      - 60 um

@@ -24,12 +24,56 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
 # PORT BUDGETS
-# The slice's share of each spine port is 70% of the cycle; lane ports keep the
-# specification's 366 ps outside the block plus 25 ps of the top's path to the die edge.
+# As in the slice's SDC, from flat timing of both routed levels: the spine ports keep 70%
+# of the cycle where the top's path fits in the rest, the lane ports the specification's
+# 366 ps outside the block plus the top's path from the die edge.
+[[timing.port]]
+name = "spine_sreq_*"
+modes = ["func"]
+input_ns = [0.0, 0.305]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "spine_ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.260]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "spine_preq_*"
+modes = ["func"]
+output_ns = [0.0, 0.265]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "spine_srd_*"
+modes = ["func"]
+output_ns = [0.0, 0.305]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lane_st_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.391]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lane_ld_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.391]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.0, 0.391]
 output_ns = [0.0, 0.391]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

@@ -1,10 +1,10 @@
 # OUTLINE
 # The outline is snapped to 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and
 # M4 tracks). The notch takes a third of the width and a quarter of the height.
-set die_width 139.968
-set die_height 86.4
+set die_width 144.72
+set die_height 88.56
 set core_margin 1.08
-set notch_width 46.656
+set notch_width 48.384
 set notch_height 21.6
 
 # MACRO BAND
