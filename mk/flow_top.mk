@@ -7,8 +7,6 @@ TOP_THREADS := 4
 # Routing runs alone at the end of the flow, and its detailed route took 33 minutes for
 # its first pass on four threads.
 TOP_ROUTE_THREADS := 12
-# The ECO's router keeps every unchanged net's wires, and runs beside other work.
-TOP_ECO_THREADS := 8
 TOP_RTL ?= $(ROOT)/rtl
 SLICE_ABSTRACT ?= $(BUILD)/slice/abstract
 SLICE_GDS ?= $(BUILD)/slice/final/vlsu_slice.gds
@@ -41,8 +39,6 @@ TOP_GRT_INPUTS = $(ROOT)/flow/common/session.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl layer_rc.tcl global_route.tcl)
 TOP_ROUTE_INPUTS = $(ROOT)/flow/common/session.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl detail_route.tcl)
-TOP_ECO_INPUTS = $(ROOT)/flow/common/session.tcl \
-  $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl eco_extract.tcl eco.tcl)
 TOP_SWAP_INPUTS = $(ROOT)/flow/common/session.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl flavours.tcl eco_extract.tcl eco_swap.tcl)
 TOP_FINAL_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/layout_picture.tcl \
@@ -51,13 +47,19 @@ TOP_GDS_INPUTS = $(SLICE_GDS) $(addprefix $(TOP_FLOW_DIR)/,gds.tcl stream.py)
 
 # A stage runs again only when the content of its inputs, or the key of the stage
 # before it, has changed, or the thread count of a stage that names one:
-# $(call top_stage,NAME,INPUTS,EARLIER KEY,COMMANDS[,THREADS])
+# $(call top_stage,NAME,INPUTS,EARLIER KEY,COMMANDS[,THREADS]). With TOP_DRY=1 nothing
+# runs: each stage says whether it would, and its new key goes to a side folder that the
+# later stages read.
+TOP_KEYS = $(TOP_STAMPS)$(if $(TOP_DRY),/dry)
+
 define top_stage
-	@mkdir -p $(TOP_STAMPS)
+	@mkdir -p $(TOP_KEYS)
 	@set -o pipefail; key=$$(cat $(2) $(3) /dev/null | sha256sum | cut -c1-16) || exit 1; \
 	key=$$(echo "$$key $(TOP_DONT_USE)$(if $(5), threads $(5))" | sha256sum | cut -c1-16); \
 	if [ "$$(cat $(TOP_STAMPS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
-	  echo "top-$(1): inputs unchanged"; \
+	  echo "top-$(1): inputs unchanged"; $(if $(TOP_DRY),echo $$key > $(TOP_KEYS)/$(1).key;) \
+	elif [ -n "$(TOP_DRY)" ]; then \
+	  echo "top-$(1): would run"; echo $$key > $(TOP_KEYS)/$(1).key; \
 	else \
 	  rm -f $(TOP_STAMPS)/$(1).key && $(4) && echo $$key > $(TOP_STAMPS)/$(1).key; \
 	fi
@@ -65,45 +67,39 @@ endef
 
 top_run = $(TOP_ORFS) $(if $(2),NUM_CORES=$(2)) run RUN_SCRIPT=$(TOP_FLOW_DIR)/$(1).tcl RUN_LOG_NAME_STEM=top_$(1)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-swap top-eco top-final top-gds
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-swap top-final top-gds
 top-synth:
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),,$(TOP_ORFS) clean_synth synth)
 
 top-floorplan: top-synth
-	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_STAMPS)/synth.key,\
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_KEYS)/synth.key,\
 	  $(call top_run,floorplan) && $(call top_run,macros) && $(call top_run,pins) && $(call top_run,pdn))
 
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_STAMPS)/floorplan.key,\
+	$(call top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_KEYS)/floorplan.key,\
 	  $(call top_run,global_place) && $(call top_run,repair) && $(call top_run,detail_place) && $(call top_run,report))
 
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.key,$(call top_run,cts))
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_KEYS)/place.key,$(call top_run,cts))
 
 # Global route and detailed route are stages of their own, so that a stopped detailed
 # route (two hours or more) starts again from the saved global route.
 top-grt: top-cts
-	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_STAMPS)/cts.key,\
+	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_KEYS)/cts.key,\
 	  $(call top_run,global_route,$(TOP_ROUTE_THREADS)),$(TOP_ROUTE_THREADS))
 
 top-route: top-grt
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/grt.key,\
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_KEYS)/grt.key,\
 	  $(call top_run,detail_route,$(TOP_ROUTE_THREADS)),$(TOP_ROUTE_THREADS))
 
 # The routed top's last setup and slew misses are repaired by threshold voltage swaps
 # alone, on its own extraction, so that no wire changes.
 top-swap: top-route
-	$(call top_stage,swap,$(TOP_SWAP_INPUTS),$(TOP_STAMPS)/route.key,\
+	$(call top_stage,swap,$(TOP_SWAP_INPUTS),$(TOP_KEYS)/route.key,\
 	  $(call top_run,eco_extract) && $(call top_run,eco_swap))
 
 top-final: top-swap
-	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/swap.key,$(call top_run,final))
-
-# Repairs on the routed wires, with only the changed nets routed again. A trial stage: its
-# database (5_3_eco.odb) does not feed the final stage yet.
-top-eco: top-route
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/route.key,\
-	  $(call top_run,eco_extract,$(TOP_ECO_THREADS)) && $(call top_run,eco,$(TOP_ECO_THREADS)),$(TOP_ECO_THREADS))
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_KEYS)/swap.key,$(call top_run,final))
 
 # The global route stage's layer RC, fitted to the routed top's extraction. Run by hand on
 # a routed top; its output is committed.
@@ -114,7 +110,7 @@ top-correlate-rc: top-final
 	  flow/top/layer_rc.tcl "$(TOP_RC_ORIGIN)"
 
 top-gds: top-final
-	$(call top_stage,gds,$(TOP_GDS_INPUTS),$(TOP_STAMPS)/final.key,$(call top_run,gds))
+	$(call top_stage,gds,$(TOP_GDS_INPUTS),$(TOP_KEYS)/final.key,$(call top_run,gds))
 
 # The supply check must stop on a placed top with one cell taken off VDD, and the swap
 # stage's flavour check on one with a buffer made an inverter.
