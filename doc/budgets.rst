@@ -3,118 +3,169 @@ Port budgets of the slice
 
 Each port of ``vlsu_slice`` has a budget outside the slice, written into the
 constraints as an input or output delay against the mean clock arrival at the slice's
-registers. The slice keeps the rest of the 813.8 ps cycle, less 25 ps of setup
-uncertainty. Every minimum delay is 0 ps, so hold at each port is met inside the slice
-against the mean arrival. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every output
-drives 4 fF.
+registers, the late budget with ``-max`` and the early one with ``-min``. The slice keeps
+the rest of the 813.8 ps cycle, less 25 ps of setup uncertainty. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. All eight slices share one
+constraint set, with no constraint for a single placement.
 
-Mission mode
-------------
+First budgets
+-------------
 
-Every spine port faces a station register a few tens of um away, so the top takes 30%
-of the cycle and the slice 70%. The lane ports keep the 366 ps that the interface
-allows outside the block and add the top's short path from the die edge to the slice,
-estimated at 25 ps and not yet measured. The scan ports have no mission-mode timing of
-their own and take the spine's budget.
+Every spine port faces a station register a few tens of um away, so the top took 30% of
+the cycle (244 ps) and the slice 70%. The lane ports kept the 366 ps that the interface
+allows outside the block and added an estimated 25 ps for the top's path from the die
+edge. Every early budget was 0 ps, so hold at each port was met inside the slice against
+the mean arrival. The scan ports took the spine's budget.
 
-The placed slack column is the worst setup slack of any path from or to the group, from the
-placed slice with ideal clocks and placement parasitics, at SS and FF. The column before the
-rebudget takes the worst setup slack of any path through the group's pins of all eight
-slices, at SS and FF, from flat timing of both levels with extracted parasitics and built
-clock trees (``make flat-timing``, then ``make flat-budgets`` for the figures), here on the
-routed slice and run 9 of the top before any ECO, with both levels' sign-off extraction.
-The slice's scan ports have no timed path in mission mode, where ``scan_en`` is held at
-0.
+Rebudget
+--------
+
+The rebudget is made once, from flat timing of both routed levels with extracted
+parasitics (``make flat-timing``, scripts/flat_timing.tcl) on top run 10 with the slice's
+second run, the first layout of both levels that passed sign-off. For each port bit in
+every placement the script reads the worst setup and hold slack at the bit's leaf pin
+inside the slice, and the top's share: for an input the arrival at that pin less the
+slice's mean clock arrival, for an output the cycle less the uncertainty, the slice's
+part and the slack. The figures below are the worst over all bits of a group and all
+eight placements, in the mode ``func``.
+
+We moved a budget only where the top's measured share came within 10 ps of it or over
+it. The new late budget is the measured share plus about 20 ps, rounded, for the change
+of outline and the run-to-run spread. The lane inputs are the exception: 20 ps would
+leave the slice 3 ps, so they get 470 ps, 8 ps over the measured share. Where the top's earliest arrival fell before the
+mean, the early budget follows it with about 5 ps to spare. A budget with room on the top
+side was left as it was, since the slice meets it. The slice's own margin at the new
+budget, its setup slack in flat timing plus the top's share less the new budget, stays
+positive for every group: 62 ps for ``spine_sreq_*``, 218 ps for ``spine_ctl_*``, 180 ps
+for ``spine_preq_*``, 200 ps for ``spine_srd_*`` and 18 ps for the lane inputs. The lane
+inputs' 18 ps is small because two of the slice's hold buffers sit on each lane data
+input (about 216 ps at SS); the record of the slice's hold buffers gives their cause.
+
+The route stage takes each input's early budget 10 ps earlier while it repairs hold, as
+before, since its routed wires came out faster than the global route estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - port group
      - direction
-     - outside (ps)
+     - budget before, late / early (ps)
+     - setup slack before, SS / FF (ps)
+     - hold slack before, SS / FF (ps)
+     - top's share, late at SS / early at FF (ps)
+     - budget after, late / early (ps)
+     - setup slack after, SS / FF (ps)
+     - hold slack after, SS / FF (ps)
      - reason
-     - worst placed slack SS / FF (ps)
-     - before rebudget, flat, routed SS / FF (ps)
-     - rebudgeted
    * - ``spine_sreq_*``
      - in
-     - 244
-     - 30% of the cycle to the station
-     - 372.6 / 462.9
-     - 173.7 / 488.7
-     - not yet
+     - 244 / 0
+     - 150.1 / 484.4
+     - 181.0 / 60.2
+     - 283.4 / 6.7
+     - 305 / 0
+     - to come from the final build
+     - to come from the final build
+     - the top's path reached 283 ps, over its 244; the slice kept 62 ps over the new budget
    * - ``spine_prd_*``
      - in
-     - 244
-     - 30% of the cycle to the station
-     - 61.0 / 306.7
-     - 130.7 / 437.7
-     - not yet
+     - 244 / 0
+     - 138.4 / 444.4
+     - 96.2 / 30.5
+     - 224.1 / -5.6
+     - 244 / -10
+     - to come from the final build
+     - to come from the final build
+     - the late budget holds; read data reached the slice 5.6 ps before the mean arrival, so the early budget follows it
    * - ``spine_ctl_*``
      - in
-     - 244
-     - 30% of the cycle to the station
-     - 449.7 / 496.2
-     - 314.4 / 577.3
-     - not yet
+     - 244 / 0
+     - 297.2 / 566.5
+     - 161.6 / 56.0
+     - 236.3 / 3.3
+     - 260 / 0
+     - to come from the final build
+     - to come from the final build
+     - the top's path left under 8 ps of its share
    * - ``rst_n``, ``slice_id``
      - in
-     - 244
-     - from the station; ``slice_id`` is tied at the top
-     - 460.6 / 503.5
-     - 373.6 / 593.3
-     - not yet
+     - 244 / 0
+     - 380.2 / 601.5
+     - 174.3 / 63.9
+     - 191.1 / 10.6
+     - 244 / 0
+     - to come from the final build
+     - to come from the final build
+     - unchanged
    * - ``spine_preq_*``
      - out
-     - 244
-     - 30% of the cycle to the station
-     - 281.0 / 415.8
-     - 371.2 / 571.4
-     - not yet
+     - 244 / 0
+     - 372.5 / 565.1
+     - 61.5 / 33.7
+     - 241.5 / -
+     - 265 / 0
+     - to come from the final build
+     - to come from the final build
+     - the top's path left under 3 ps of its share
    * - ``spine_srd_*``
      - out
-     - 244
-     - 30% of the cycle to the station
-     - 344.4 / 442.7
-     - 328.8 / 511.6
-     - not yet
+     - 244 / 0
+     - 326.1 / 507.1
+     - 81.3 / 52.7
+     - 281.1 / -
+     - 305 / 0
+     - to come from the final build
+     - to come from the final build
+     - the top's path reached 281 ps, over its 244
    * - ``spine_sts_*``
      - out
-     - 244
-     - 30% of the cycle to the station
-     - 388.2 / 467.8
-     - 524.6 / 648.7
-     - not yet
-   * - ``lane_st_valid``, ``lane_st_data``, ``lane_ld_credit``
+     - 244 / 0
+     - 515.5 / 639.7
+     - 99.9 / 51.9
+     - 101.5 / -
+     - 244 / 0
+     - to come from the final build
+     - to come from the final build
+     - unchanged
+   * - lane inputs
      - in
-     - 391
-     - 366 outside the block and about 25 from the die edge
-     - 9.8 / 191.4
-     - 45.3 / 236.1
-     - not yet
-   * - ``lane_st_req_*``, ``lane_st_ready``, ``lane_ld_*``, ``lane_flush``
+     - 391 / 0
+     - 28.5 / 238.0
+     - 91.5 / 26.4
+     - 461.9 / -13.8
+     - 470 / -20
+     - to come from the final build
+     - to come from the final build
+     - 366 ps outside the block and the top's measured 96 ps from the die edge, not the estimated 25; early data reached the slice 13.8 ps before the mean arrival
+   * - lane outputs
      - out
-     - 391
-     - 366 outside the block and about 25 from the die edge
-     - 141.9 / 273.2
-     - 105.5 / 256.8
-     - not yet
-   * - ``scan_in``
-     - in
-     - 244
-     - as a spine port
-     - 443.0 / 491.7
+     - 391 / 0
+     - 149.0 / 254.2
+     - 97.3 / 44.2
+     - 362.2 / -
+     - 391 / 0
+     - to come from the final build
+     - to come from the final build
+     - unchanged
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 244 / 0
      - no timed path
-     - not yet
-   * - ``scan_out``
-     - out
-     - 244
-     - as a spine port
-     - 316.5 / 423.7
      - no timed path
-     - not yet
+     - -
+     - 244 / 0
+     - to come from the final build
+     - to come from the final build
+     - unchanged; mission mode holds shift off
 
-``scan_en`` is held at 0 by case analysis in this mode and has no budget.
+``scan_en`` is held at 0 by case analysis in this mode and has no budget. The per-port
+table (Per-port slack of the slice in flat timing) gives every port, generated by
+``make flat-budgets``. No port's worst path starts or ends at an SRAM pin, so none of
+these figures rests on the SRAM's typical-only model; the SRAM paths inside the slice
+do (Mission risks in flat timing).
+
+The budgets are frozen. Both levels are rebuilt under them, and every port must show
+non-negative setup and hold slack in all eight placements at SS and FF.
 
 Scan shift
 ----------
@@ -123,9 +174,8 @@ In the mode ``shift`` the clock runs at 10 ns and every port, ``scan_en`` includ
 has 5 ns outside the slice: the tester's 4 ns and up to 1 ns across the top. Shift
 paths have several nanoseconds of slack and are not listed.
 
-Figures
--------
+Loads
+-----
 
-The slack figures come from run 7 of the slice's run table. The port buffers sit at their
-pins, so a spine or lane input loads the top's driver with at most 6 fF, 0.8 fF at the
-median.
+The port buffers sit at their pins, so a spine or lane input loads the top's driver with
+at most 6 fF, 0.8 fF at the median (the slice's placed run 7 in the run table).

@@ -70,8 +70,10 @@ flat-export-placed:
 	  $(OWN_OPENROAD) scripts/flat_export.tcl > $(OWN_WORK)/log/export_top.log 2>&1 \
 	  || { tail -20 $(OWN_WORK)/log/export_top.log; exit 1; }
 
+# The budget table's figures, and the per-port table with the columns before the rebudget.
 flat-budgets:
-	cd $(ROOT) && python3 scripts/flat_budgets.py $(FLAT_OUT)
+	cd $(ROOT) && python3 scripts/flat_budgets.py --before runs/budget_before --after $(FLAT_OUT) \
+	  --rst doc/budget_ports.rst
 
 flat-timing-placed: flat-export-placed
 	$(MAKE) --no-print-directory flat-timing FLAT_SLICE_DIR=$(PLACED_DIR)/vlsu_slice FLAT_TOP_DIR=$(PLACED_DIR)/vlsu \

@@ -1,43 +1,179 @@
 #!/usr/bin/env python3
+import argparse
+import csv
+import re
 import sys
+from fnmatch import fnmatch
 from pathlib import Path
 
 GROUPS = [
-    ("spine_sreq", "spine_sreq_*"),
-    ("spine_prd", "spine_prd_*"),
-    ("spine_ctl", "spine_ctl_*"),
-    ("rst_n_slice_id", "rst_n, slice_id"),
-    ("spine_preq", "spine_preq_*"),
-    ("spine_srd", "spine_srd_*"),
-    ("spine_sts", "spine_sts_*"),
-    ("lane_in", "lane_st_valid, lane_st_data, lane_ld_credit"),
-    ("lane_out", "lane_st_req_*, lane_st_ready, lane_ld_*, lane_flush"),
-    ("scan_in", "scan_in"),
-    ("scan_out", "scan_out"),
+    ("spine_sreq", "``spine_sreq_*``", ["spine_sreq_*"]),
+    ("spine_prd", "``spine_prd_*``", ["spine_prd_*"]),
+    ("spine_ctl", "``spine_ctl_*``", ["spine_ctl_*"]),
+    ("rst_n_slice_id", "``rst_n``, ``slice_id``", ["rst_n", "slice_id"]),
+    ("spine_preq", "``spine_preq_*``", ["spine_preq_*"]),
+    ("spine_srd", "``spine_srd_*``", ["spine_srd_*"]),
+    ("spine_sts", "``spine_sts_*``", ["spine_sts_*"]),
+    ("lane_in", "lane inputs", ["lane_st_valid", "lane_st_data", "lane_ld_credit"]),
+    ("lane_out", "lane outputs", ["lane_st_req_*", "lane_st_ready", "lane_ld_valid", "lane_ld_index",
+                                  "lane_ld_data", "lane_flush"]),
+    ("scan", "scan ports", ["scan_in", "scan_out", "scan_en"]),
+    ("clock", "``clk``", ["clk"]),
 ]
+CORNERS = ("SS", "FF")
 
 
-def figures(path):
+def fail(message):
+    sys.exit(f"FAIL budgets: {message}")
+
+
+def group_of(port):
+    for key, _, patterns in GROUPS:
+        if any(fnmatch(port, pattern) for pattern in patterns):
+            return key
+    fail(f"port {port} is in no group")
+
+
+def read_tsv(path, columns):
     if not path.is_file():
-        sys.exit(f"FAIL budgets: {path} is missing")
-    found = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        words = line.split()
-        if len(words) != 2:
-            sys.exit(f"FAIL budgets: {path}:{number}: unparsed line {line!r}")
-        found[words[0]] = words[1]
-    return found
+        fail(f"{path} is missing")
+    with path.open() as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        fail(f"{path} has no rows")
+    for number, row in enumerate(rows, 2):
+        if set(columns) - set(row) or None in row.values():
+            fail(f"{path}:{number}: unparsed line")
+    return rows
 
 
-# Prints the budget table's column before the rebudget, one group a line, from the flat
-# timing of the mode func at SS and FF.
-folder = Path(sys.argv[1]) if len(sys.argv) == 2 else sys.exit("usage: flat_budgets.py FLAT_OUT")
-corners = [figures(folder / f"func_{corner}" / "summary.txt") for corner in ("SS", "FF")]
-for corner, facts in zip(("SS", "FF"), corners):
-    if facts.get("clocks") != "propagated":
-        print(f"note: {corner} was timed with {facts.get('clocks')} clocks, not for the table")
-for group, ports in GROUPS:
-    key = f"port_{group}_setup_ps"
-    if any(key not in facts for facts in corners):
-        sys.exit(f"FAIL budgets: no {key} in the summaries")
-    print(f"{ports:55s} {corners[0][key]} / {corners[1][key]}")
+def number(text, where):
+    if text == "none":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"{where}: '{text}' is no number")
+
+
+def load(folder):
+    """{bus: {corner: {setup, hold, setup_slice, hold_slice, share_max, share_min, sram}}}"""
+    ports = {}
+    for corner in CORNERS:
+        summary = folder / f"func_{corner}" / "summary.txt"
+        if not summary.is_file():
+            fail(f"{summary} is missing")
+        if "clocks propagated" not in summary.read_text():
+            fail(f"{summary} was not timed with propagated clocks")
+        slacks = read_tsv(folder / f"func_{corner}" / "port_slacks.tsv",
+                          ["slice", "port", "direction", "setup_ps", "hold_ps", "share_max_ps", "share_min_ps"])
+        paths = read_tsv(folder / f"func_{corner}" / "port_paths.tsv",
+                         ["port", "setup_sram", "hold_sram"])
+        sram = {row["port"]: (row["setup_sram"] == "1", row["hold_sram"] == "1") for row in paths}
+        for row in slacks:
+            bus = re.sub(r"\[\d+\]$", "", row["port"])
+            entry = ports.setdefault(bus, {"direction": row["direction"]}).setdefault(
+                corner, {"setup": None, "hold": None, "setup_slice": "", "hold_slice": "",
+                         "share_max": None, "share_min": None, "sram": sram.get(bus, (False, False))})
+            where = f"{folder}/func_{corner} {row['slice']}/{row['port']}"
+            for side in ("setup", "hold"):
+                value = number(row[f"{side}_ps"], where)
+                if value is not None and (entry[side] is None or value < entry[side]):
+                    entry[side] = value
+                    entry[f"{side}_slice"] = row["slice"].replace("u_slice", "")
+            share = number(row["share_max_ps"], where)
+            if share is not None:
+                entry["share_max"] = share if entry["share_max"] is None else max(entry["share_max"], share)
+            share = number(row["share_min_ps"], where)
+            if share is not None:
+                entry["share_min"] = share if entry["share_min"] is None else min(entry["share_min"], share)
+    return ports
+
+
+def show(value, mark=""):
+    return "no path" if value is None else f"{value:.1f}{mark}"
+
+
+def pair(entry, side):
+    figures = []
+    for corner in CORNERS:
+        facts = entry.get(corner, {})
+        sram = facts.get("sram", (False, False))[0 if side == "setup" else 1]
+        figures.append(show(facts.get(side), " *" if sram else ""))
+    return " / ".join(figures)
+
+
+def worst(ports, group, corner, side):
+    values = [entry[corner][side] for bus, entry in ports.items()
+              if group_of(bus) == group and entry.get(corner, {}).get(side) is not None]
+    return min(values) if values else None
+
+
+def shares(ports, group):
+    late = [entry["SS"]["share_max"] for bus, entry in ports.items()
+            if group_of(bus) == group and entry["SS"]["share_max"] is not None]
+    early = [entry["FF"]["share_min"] for bus, entry in ports.items()
+             if group_of(bus) == group and entry["FF"]["share_min"] is not None]
+    return (max(late) if late else None, min(early) if early else None)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--before", required=True, type=Path)
+parser.add_argument("--after", type=Path)
+parser.add_argument("--rst", type=Path)
+arguments = parser.parse_args()
+runs = [("before", load(arguments.before))]
+if arguments.after:
+    runs.append(("after", load(arguments.after)))
+
+# GROUPS
+for label, ports in runs:
+    print(f"{label}: group, worst setup SS / FF, worst hold SS / FF (ps), top's late share at SS, "
+          "top's early share at FF (ps)")
+    for key, title, _ in GROUPS:
+        setup = " / ".join(show(worst(ports, key, corner, "setup")) for corner in CORNERS)
+        hold = " / ".join(show(worst(ports, key, corner, "hold")) for corner in CORNERS)
+        late, early = shares(ports, key)
+        print(f"  {key:16s} setup {setup:20s} hold {hold:20s} late {show(late):8s} early {show(early)}")
+    negative = [f"{bus} {corner} {side}" for bus, entry in ports.items() for corner in CORNERS
+                for side in ("setup", "hold")
+                if entry.get(corner, {}).get(side) is not None and entry[corner][side] < 0]
+    print(f"{label}: {len(negative)} negative port slacks" + (f": {', '.join(negative[:8])}" if negative else ""))
+
+# PER-PORT TABLE
+if arguments.rst:
+    marked = sum(facts.get("sram", (False, False))[index] for _, ports in runs for entry in ports.values()
+                 for corner, facts in entry.items() if corner in CORNERS for index in (0, 1))
+    lines = [
+        "..",
+        "   Generated by scripts/flat_budgets.py from flat timing of both levels",
+        "   (make flat-timing); do not edit.",
+        "",
+        "Per-port slack of the slice in flat timing",
+        "==========================================",
+        "",
+        "Worst slack of each port of ``vlsu_slice`` over its bits and all eight placements, in",
+        "the mode ``func`` at SS and FF (ps), with the slice number of the worst setup placement.",
+        "The columns before are the flat timing that the rebudget was decided on, kept in",
+        "runs/budget_before; the columns after are the build under the frozen budgets. A figure",
+        "marked * comes from a path that starts or ends at an SRAM pin, whose timing rests on",
+        "the SRAM's typical-only model" + ("; no port's worst path does." if not marked else
+                                            f"; {marked} figures are marked."),
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - port",
+        "     - direction",
+    ]
+    for label, _ in runs:
+        lines += [f"     - setup SS / FF, {label}", f"     - hold SS / FF, {label}", f"     - worst slice, {label}"]
+    buses = sorted(runs[0][1], key=lambda bus: ([key for key, _, _ in GROUPS].index(group_of(bus)), bus))
+    for bus in buses:
+        lines += [f"   * - ``{bus}``", f"     - {runs[0][1][bus]['direction']}"]
+        for _, ports in runs:
+            entry = ports.get(bus, {})
+            lines += [f"     - {pair(entry, 'setup')}", f"     - {pair(entry, 'hold')}",
+                      f"     - {entry.get('SS', {}).get('setup_slice', '') or '-'}"]
+    arguments.rst.write_text("\n".join(lines) + "\n")
+    print(f"wrote {arguments.rst}: {len(buses)} ports")

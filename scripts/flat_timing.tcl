@@ -331,5 +331,110 @@ if {$mode eq "func"} {
   }
   close $table
 }
+# PORT SLACKS
+# Each slice port bit in every placement, seen at its leaf pins inside the slice: the port
+# buffer's input for an input, the driver for an output. The shares are the time outside
+# the slice against the slice's mean clock arrival, as the budgets count it.
+proc pin_figure {pins property pick} {
+  set values {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set value [get_property $pin ${property}_$edge]
+      if {[string is double -strict $value] && abs($value) < 1e6} {
+        lappend values $value
+      }
+    }
+  }
+  return [expr {[llength $values] ? [tcl::mathfunc::$pick {*}$values] : ""}]
+}
+
+proc pin_slack {pins side} {
+  set values {}
+  foreach pin $pins {
+    set value [get_property $pin slack_$side]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
+}
+
+proc touches_sram {path} {
+  foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set cell [get_cells -quiet -of_objects $point]
+    if {[llength $cell] && [string match fakeram* [get_property $cell ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {$mode eq "func"} {
+  set table [open $out/port_slacks.tsv w]
+  puts $table "slice\tport\tdirection\tsetup_ps\thold_ps\tshare_max_ps\tshare_min_ps"
+  set buses {}
+  foreach slice $slices {
+    set mean [dict get $means $slice]
+    foreach hpin [get_pins $slice/*] {
+      set name [get_full_name $hpin]
+      set port [string range $name [string length $slice/] end]
+      set direction [get_property $hpin direction]
+      set inner [get_nets -quiet $name]
+      set leaves {}
+      if {[llength $inner]} {
+        foreach pin [get_pins -quiet -of_objects $inner] {
+          if {[get_property $pin is_hierarchical]} continue
+          if {[string first $slice/ [get_full_name $pin]] != 0} continue
+          set pin_direction [get_property $pin direction]
+          if {($direction eq "input" && $pin_direction eq "input") || ($direction eq "output" && $pin_direction eq "output")} {
+            lappend leaves $pin
+          }
+        }
+      }
+      if {![llength $leaves]} {
+        puts $table "$slice\t$port\t$direction\tnone\tnone\tnone\tnone"
+        continue
+      }
+      regsub {\[\d+\]$} $port "" bus
+      dict lappend buses $bus {*}$leaves
+      set setup [pin_slack $leaves max]
+      set hold [pin_slack $leaves min]
+      set late [pin_figure $leaves arrival_max max]
+      set early [pin_figure $leaves arrival_min min]
+      set share_max none
+      set share_min none
+      if {$late ne "" && $setup ne ""} {
+        set share_max [ps [expr {$direction eq "input" ? $late - $mean : $period - $uncertainty - ($late - $mean) - $setup}]]
+      }
+      if {$early ne "" && $direction eq "input"} {
+        set share_min [ps [expr {$early - $mean}]]
+      }
+      puts $table [join [list $slice $port $direction [expr {$setup eq "" ? "none" : [ps $setup]}] \
+        [expr {$hold eq "" ? "none" : [ps $hold]}] $share_max $share_min] "\t"]
+    }
+  }
+  close $table
+  if {![dict size $buses]} {
+    fail "port slacks: no slice port reaches a leaf pin"
+  }
+  set table [open $out/port_paths.tsv w]
+  puts $table "port\tsetup_start\tsetup_end\tsetup_sram\thold_start\thold_end\thold_sram"
+  dict for {bus leaves} $buses {
+    set row [list $bus]
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -through $leaves -path_delay $side -group_path_count 1] 0]
+      if {$path eq ""} {
+        lappend row - - 0
+      } else {
+        lappend row [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+          [touches_sram $path]
+      }
+    }
+    puts $table [join $row "\t"]
+  }
+  close $table
+  puts "port slacks: [dict size $buses] buses of eight slices written"
+}
+
 close $summary
 finish
