@@ -130,3 +130,20 @@ top-swap-fails: top-route
 top-readers-fail:
 	openroad -no_splash -exit tests/cases/top_insertion_damage.tcl
 	! $(PYTHON_EXE) flow/top/power_sources.py tests/cases/top_bumps_damaged.txt
+
+# The sign-off feed points are the power grid stage's pads. top-power-sources writes them
+# into the top's sign-off file; top-power-check fails when the file and the floorplan
+# disagree, so that sign-off never runs on another floorplan's feed points.
+TOP_BUMPS := $(TOP_WORK)/results/asap7/vlsu/base/bumps.txt
+.PHONY: top-power-sources top-power-check
+top-power-sources: top-floorplan
+	$(PYTHON_EXE) flow/top/power_sources.py $(TOP_BUMPS) > $(TOP_WORK)/power_sources.toml
+	$(PYTHON_EXE) -c "import sys; text = open('signoff/vlsu.toml').read(); head = text[:text.index('[power]')]; \
+	  open('signoff/vlsu.toml', 'w').write(head + open(sys.argv[1]).read())" $(TOP_WORK)/power_sources.toml
+
+top-power-check: top-floorplan
+	@$(PYTHON_EXE) flow/top/power_sources.py $(TOP_BUMPS) > $(TOP_WORK)/power_sources.toml
+	@$(PYTHON_EXE) -c "import sys; text = open('signoff/vlsu.toml').read(); \
+	  sys.exit(0 if text[text.index('[power]'):] == open(sys.argv[1]).read() else 'FAIL power sources: signoff/vlsu.toml differs from ' + sys.argv[2] + '; run make top-power-sources')" \
+	  $(TOP_WORK)/power_sources.toml $(TOP_BUMPS)
+	@echo "PASS power sources: signoff/vlsu.toml matches $(TOP_BUMPS)"
