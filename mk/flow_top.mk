@@ -147,3 +147,34 @@ top-power-check: top-floorplan
 	  sys.exit(0 if text[text.index('[power]'):] == open(sys.argv[1]).read() else 'FAIL power sources: signoff/vlsu.toml differs from ' + sys.argv[2] + '; run make top-power-sources')" \
 	  $(TOP_WORK)/power_sources.toml $(TOP_BUMPS)
 	@echo "PASS power sources: signoff/vlsu.toml matches $(TOP_BUMPS)"
+
+# A changed slice view must run the top again from the stage that reads it: the timing
+# views from synthesis, the abstract from the floorplan and the GDS at the stream. Each
+# view in turn is copied with one comment line added, and the dry run must name the
+# first stage that would run and leave the ones before it unchanged.
+TOP_KEYS_TEST := $(BUILD)/top_keys_test
+.PHONY: top-keys-check
+top-keys-check:
+	@rm -rf $(TOP_KEYS_TEST) && mkdir -p $(TOP_KEYS_TEST)
+	@$(MAKE) --no-print-directory top-gds TOP_DRY=1 > $(TOP_KEYS_TEST)/clean.log
+	@! grep "would run" $(TOP_KEYS_TEST)/clean.log || { echo "FAIL top keys: the built top is not current"; exit 1; }
+	@status=0; \
+	for case in "slow.lib synth" "fast.lib synth" "lef floorplan" "gds gds"; do \
+	  set -- $$case; view=$$1; first=$$2; \
+	  rm -rf $(TOP_KEYS_TEST)/abstract $(TOP_KEYS_TEST)/slice.gds $(TOP_STAMPS)/dry; \
+	  cp -r $(SLICE_ABSTRACT) $(TOP_KEYS_TEST)/abstract && cp $(SLICE_GDS) $(TOP_KEYS_TEST)/slice.gds; \
+	  case $$view in \
+	    gds) printf '\0' >> $(TOP_KEYS_TEST)/slice.gds ;; \
+	    lef) echo "# changed" >> $(TOP_KEYS_TEST)/abstract/vlsu_slice.lef ;; \
+	    *) echo "/* changed */" >> $(TOP_KEYS_TEST)/abstract/vlsu_slice_$$view ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory top-gds TOP_DRY=1 SLICE_ABSTRACT=$(TOP_KEYS_TEST)/abstract \
+	    SLICE_GDS=$(TOP_KEYS_TEST)/slice.gds > $(TOP_KEYS_TEST)/$$view.log; \
+	  runs=$$(grep -o "top-[a-z]*: would run" $(TOP_KEYS_TEST)/$$view.log | cut -d: -f1 | tr '\n' ' '); \
+	  if [ "$$(echo $$runs | cut -d' ' -f1)" = "top-$$first" ]; then \
+	    echo "PASS top keys: a changed slice $$view runs $$runs"; \
+	  else \
+	    echo "FAIL top keys: a changed slice $$view runs '$$runs', from top-$$first expected"; status=1; \
+	  fi; \
+	done; \
+	rm -rf $(TOP_STAMPS)/dry; exit $$status
