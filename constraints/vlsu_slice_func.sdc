@@ -31,7 +31,7 @@ set early [expr {[info exists ::input_hold_margin] ? $::input_hold_margin : 0}]
 set_input_delay {*}$outside -max 305 [get_ports spine_sreq_*]
 set_input_delay {*}$outside -min [expr {0 - $early}] [get_ports spine_sreq_*]
 set_input_delay {*}$outside -max 244 [get_ports spine_prd_*]
-set_input_delay {*}$outside -min [expr {-10 - $early}] [get_ports spine_prd_*]
+set_input_delay {*}$outside -min [expr {0 - $early}] [get_ports spine_prd_*]
 set_input_delay {*}$outside -max 260 [get_ports spine_ctl_*]
 set_input_delay {*}$outside -min [expr {0 - $early}] [get_ports spine_ctl_*]
 set_input_delay {*}$outside -max 244 [get_ports {rst_n slice_id*}]
@@ -47,7 +47,7 @@ set_output_delay {*}$outside -min 0 [get_ports {spine_preq_* spine_srd_* spine_s
 set lane_inputs [get_ports {lane_st_valid lane_st_data* lane_ld_credit}]
 set lane_outputs [get_ports {lane_st_req_* lane_st_ready lane_ld_valid lane_ld_index* lane_ld_data* lane_flush}]
 set_input_delay {*}$outside -max 470 $lane_inputs
-set_input_delay {*}$outside -min [expr {-20 - $early}] $lane_inputs
+set_input_delay {*}$outside -min [expr {0 - $early}] $lane_inputs
 set_output_delay {*}$outside -max 391 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 

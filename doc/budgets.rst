@@ -32,14 +32,23 @@ eight placements, in the mode ``func``.
 We moved a budget only where the top's measured share came within 10 ps of it or over
 it. The new late budget is the measured share plus about 20 ps, rounded, for the change
 of outline and the run-to-run spread. The lane inputs are the exception: 20 ps would
-leave the slice 3 ps, so they get 470 ps, 8 ps over the measured share. Where the top's earliest arrival fell before the
-mean, the early budget follows it with about 5 ps to spare. A budget with room on the top
-side was left as it was, since the slice meets it. The slice's own margin at the new
-budget, its setup slack in flat timing plus the top's share less the new budget, stays
-positive for every group: 62 ps for ``spine_sreq_*``, 218 ps for ``spine_ctl_*``, 180 ps
-for ``spine_preq_*``, 200 ps for ``spine_srd_*`` and 18 ps for the lane inputs. The lane
-inputs' 18 ps is small because two of the slice's hold buffers sit on each lane data
-input (about 216 ps at SS); the record of the slice's hold buffers gives their cause.
+leave the slice 3 ps, so they get 470 ps, 8 ps over the measured share. A budget with
+room on the top side was left as it was, since the slice meets it. The slice's own margin
+at the new budget, its setup slack in flat timing plus the top's share less the new
+budget, stays positive for every group: 62 ps for ``spine_sreq_*``, 218 ps for
+``spine_ctl_*``, 180 ps for ``spine_preq_*``, 200 ps for ``spine_srd_*`` and 18 ps for
+the lane inputs. The lane inputs' 18 ps is small because two of the slice's hold buffers
+sit on each lane data input (about 216 ps at SS); the record of the slice's hold buffers
+gives their cause.
+
+The early budgets stay at 0 ps. The top's earliest arrivals fell 13.8 ps before the mean
+arrival on the lane inputs and 5.6 ps before it on ``spine_prd_*``, and a first build
+with early budgets of -20 and -10 ps put a third hold buffer on every lane data input:
+its ungated registers clock 58 ps after the mean arrival at FF but 30 ps before it at SS,
+so each buffer sized for FF costs about 106 ps at SS, and the lane inputs fell to -80 ps
+at SS after the clock tree stage. At 0 ps the slice holds these inputs with 39.9 ps
+(lane) and 35.9 ps (``spine_prd_*``) to spare at FF against the mean arrival, more than
+the top's early arrival takes, so flat timing keeps hold at both.
 
 The route stage takes each input's early budget 10 ps earlier while it repairs hold, as
 before, since its routed wires came out faster than the global route estimate.
@@ -73,10 +82,10 @@ before, since its routed wires came out faster than the global route estimate.
      - 138.4 / 444.4
      - 96.2 / 30.5
      - 224.1 / -5.6
-     - 244 / -10
+     - 244 / 0
      - to come from the final build
      - to come from the final build
-     - the late budget holds; read data reached the slice 5.6 ps before the mean arrival, so the early budget follows it
+     - unchanged; the early arrival 5.6 ps before the mean is within the slice's hold margin
    * - ``spine_ctl_*``
      - in
      - 244 / 0
@@ -133,10 +142,10 @@ before, since its routed wires came out faster than the global route estimate.
      - 28.5 / 238.0
      - 91.5 / 26.4
      - 461.9 / -13.8
-     - 470 / -20
+     - 470 / 0
      - to come from the final build
      - to come from the final build
-     - 366 ps outside the block and the top's measured 96 ps from the die edge, not the estimated 25; early data reached the slice 13.8 ps before the mean arrival
+     - 366 ps outside the block and the top's measured 96 ps from the die edge, not the estimated 25
    * - lane outputs
      - out
      - 391 / 0

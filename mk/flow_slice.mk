@@ -3,7 +3,7 @@ SLICE_WORK := $(BUILD)/slice
 SLICE_STAMPS := $(SLICE_WORK)/stamps
 SLICE_LOGS := $(SLICE_WORK)/log
 SLICE_CONFIG := $(ROOT)/flow/slice/config.mk
-SLICE_THREADS := 8
+SLICE_THREADS := 10
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/vlsu_slice/base
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on ORFS's command line. DFFHQx4 is
