@@ -11,13 +11,17 @@ estimate_parasitics -placement
 # The spine's read data reaches the load queue's 24 entries over long input nets, and
 # these paths are the slice's worst hold at sign-off. Their routed wires came out about
 # 12 ps faster than the global route estimate, and one path repaired to +8 ps missed by
-# 5.4 ps. The data inputs are taken 10 ps earlier than their budgets here, so that hold
-# repair keeps that much more on their paths. The budgets' reference register is picked
-# from the timing as the SDC is read.
+# 5.4 ps. The spine's data inputs are taken 10 ps earlier than their budgets here, so
+# that hold repair keeps that much more on their paths. The lane inputs are not: their
+# registers clock about 58 ps after the mean arrival at FF, and the extra 10 ps put a
+# third hold buffer on most lane data inputs, 106 ps at SS, which left them at -80 ps
+# against their 470 ps budget. The budgets' reference register is picked from the timing
+# as the SDC is read.
 set ::clock_tree_built 1
 set ::input_hold_margin 10
 read_sdc_strict constraints/vlsu_slice_func.sdc
 unset ::input_hold_margin
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {lane_st_valid lane_st_data* lane_ld_credit}]
 unset_case_analysis [get_ports scan_en]
 
 # The scan_en budgets of the clock tree stage, for the hold repair below.
