@@ -3,10 +3,10 @@ TOP_WORK := $(BUILD)/top
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_FLOW_DIR := $(ROOT)/flow/top
 TOP_CONFIG := $(TOP_FLOW_DIR)/config.mk
-TOP_THREADS := 4
-# Routing runs alone at the end of the flow, and its detailed route took 33 minutes for
-# its first pass on four threads.
-TOP_ROUTE_THREADS := 12
+# The stages before routing share the machine with the slice's sign-off; routing runs
+# alone at the end of the flow.
+TOP_THREADS := 8
+TOP_ROUTE_THREADS := 14
 TOP_RTL ?= $(ROOT)/rtl
 SLICE_ABSTRACT ?= $(BUILD)/slice/abstract
 SLICE_GDS ?= $(BUILD)/slice/final/vlsu_slice.gds
