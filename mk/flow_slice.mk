@@ -38,6 +38,8 @@ SLICE_CTS_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/scan_orde
   $(ROOT)/flow/slice/cts.tcl
 SLICE_ROUTE_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/constraints/vlsu_slice_func.sdc \
   $(ROOT)/flow/slice/route.tcl $(ROOT)/flow/slice/guides.tcl
+SLICE_SWAP_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/constraints/vlsu_slice_func.sdc \
+  $(ROOT)/flow/slice/swap.tcl
 SLICE_FINAL_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/constraints/vlsu_slice_func.sdc \
   $(ROOT)/flow/slice/final.tcl
 SLICE_REPORT_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/layout_picture.tcl \
@@ -63,7 +65,7 @@ slice_run = cd $(ROOT) && $(SLICE_OPENROAD) flow/slice/$(1).tcl > $(SLICE_LOGS)/
   || { tail -20 $(SLICE_LOGS)/$(1).log; exit 1; }
 
 # STAGES
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-swap slice-final slice-abstract \
   slice-check slice-check-fails slice-ci-fails slice-ci slice-guides-fails
 
 slice-synth:
@@ -116,8 +118,13 @@ slice-route: slice-cts
 
 # The GDS is streamed by the platform's KLayout script through ORFS, from the DEF placed
 # where ORFS expects its final one.
-slice-final: slice-route
-	$(call slice_stage,final,$(SLICE_FINAL_INPUTS) $(SLICE_WORK)/5_route.odb,\
+# The routed slice's last misses are mended by threshold voltage swaps alone.
+slice-swap: slice-route
+	$(call slice_stage,swap,$(SLICE_SWAP_INPUTS) $(SLICE_WORK)/5_route.odb,\
+	  $(SLICE_WORK)/5_2_swap.odb,$(call slice_run,swap))
+
+slice-final: slice-swap
+	$(call slice_stage,final,$(SLICE_FINAL_INPUTS) $(SLICE_WORK)/5_2_swap.odb,\
 	  $(addprefix $(SLICE_WORK)/final/vlsu_slice,.odb .def .v .gds),\
 	  $(call slice_run,final) && cp $(SLICE_WORK)/final/vlsu_slice.def $(SLICE_RESULTS)/6_final.def \
 	  && $(SLICE_ORFS) do-gds > $(SLICE_LOGS)/gds.log 2>&1 \

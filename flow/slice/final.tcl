@@ -1,7 +1,7 @@
 source flow/common/session.tcl
 
 set macro_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-open_stage build/slice/5_route.odb constraints/vlsu_slice_func.sdc $macro_lib
+open_stage build/slice/5_2_swap.odb constraints/vlsu_slice_func.sdc $macro_lib
 
 # FILL
 # Every row is filled, with fillers and decaps of the three thresholds, since the placer
