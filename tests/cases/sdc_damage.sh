@@ -14,7 +14,7 @@ if cmp -s "$1" "$2/unmatched.sdc"; then
 fi
 
 # STATUS OUTPUTS WITHOUT AN OUTPUT DELAY
-sed 's/ spine_sts_\*}\]/}]/' "$1" > "$2/unconstrained.sdc"
+sed -e '/-max [0-9]* \[get_ports spine_sts_\*\]/d' -e 's/ spine_sts_\*}\]/}]/' "$1" > "$2/unconstrained.sdc"
 if cmp -s "$1" "$2/unconstrained.sdc"; then
   echo "sdc_damage.sh: no spine_sts_* group in $1"
   exit 1
