@@ -53,774 +53,798 @@ reason = "a generator would load a wrap increment only for a first element index
 [power]
 # Written by flow/top/power_sources.py from the power grid stage's 128 pads a net
 sources.VDD = [
-  ["M9", 15.8, 8.76],
-  ["M9", 15.8, 12.96],
-  ["M9", 15.8, 17.16],
-  ["M9", 15.8, 51.96],
-  ["M9", 15.8, 56.16],
-  ["M9", 15.8, 60.36],
-  ["M9", 15.8, 99.48],
-  ["M9", 15.8, 103.68],
-  ["M9", 15.8, 107.88],
-  ["M9", 15.8, 142.68],
-  ["M9", 15.8, 146.88],
-  ["M9", 15.8, 151.08],
-  ["M9", 15.8, 190.2],
-  ["M9", 15.8, 194.4],
-  ["M9", 15.8, 198.6],
-  ["M9", 15.8, 233.4],
-  ["M9", 15.8, 237.6],
-  ["M9", 15.8, 241.8],
-  ["M9", 15.8, 280.92],
-  ["M9", 15.8, 285.12],
-  ["M9", 15.8, 289.32],
-  ["M9", 15.8, 324.12],
-  ["M9", 15.8, 328.32],
-  ["M9", 15.8, 332.52],
-  ["M9", 37.4, 8.76],
-  ["M9", 37.4, 12.96],
-  ["M9", 37.4, 17.16],
-  ["M9", 37.4, 51.96],
-  ["M9", 37.4, 56.16],
-  ["M9", 37.4, 60.36],
-  ["M9", 37.4, 99.48],
-  ["M9", 37.4, 103.68],
-  ["M9", 37.4, 107.88],
-  ["M9", 37.4, 142.68],
-  ["M9", 37.4, 146.88],
-  ["M9", 37.4, 151.08],
-  ["M9", 37.4, 190.2],
-  ["M9", 37.4, 194.4],
-  ["M9", 37.4, 198.6],
-  ["M9", 37.4, 233.4],
-  ["M9", 37.4, 237.6],
-  ["M9", 37.4, 241.8],
-  ["M9", 37.4, 280.92],
-  ["M9", 37.4, 285.12],
-  ["M9", 37.4, 289.32],
-  ["M9", 37.4, 324.12],
-  ["M9", 37.4, 328.32],
-  ["M9", 37.4, 332.52],
-  ["M9", 59.0, 8.76],
-  ["M9", 59.0, 12.96],
-  ["M9", 59.0, 17.16],
-  ["M9", 59.0, 51.96],
-  ["M9", 59.0, 56.16],
-  ["M9", 59.0, 60.36],
-  ["M9", 59.0, 99.48],
-  ["M9", 59.0, 103.68],
-  ["M9", 59.0, 107.88],
-  ["M9", 59.0, 142.68],
-  ["M9", 59.0, 146.88],
-  ["M9", 59.0, 151.08],
-  ["M9", 59.0, 190.2],
-  ["M9", 59.0, 194.4],
-  ["M9", 59.0, 198.6],
-  ["M9", 59.0, 233.4],
-  ["M9", 59.0, 237.6],
-  ["M9", 59.0, 241.8],
-  ["M9", 59.0, 280.92],
-  ["M9", 59.0, 285.12],
-  ["M9", 59.0, 289.32],
-  ["M9", 59.0, 324.12],
-  ["M9", 59.0, 328.32],
-  ["M9", 59.0, 332.52],
-  ["M9", 80.6, 8.76],
-  ["M9", 80.6, 12.96],
-  ["M9", 80.6, 17.16],
-  ["M9", 80.6, 51.96],
-  ["M9", 80.6, 56.16],
-  ["M9", 80.6, 60.36],
-  ["M9", 80.6, 99.48],
-  ["M9", 80.6, 103.68],
-  ["M9", 80.6, 107.88],
-  ["M9", 80.6, 142.68],
-  ["M9", 80.6, 146.88],
-  ["M9", 80.6, 151.08],
-  ["M9", 80.6, 190.2],
-  ["M9", 80.6, 194.4],
-  ["M9", 80.6, 198.6],
-  ["M9", 80.6, 233.4],
-  ["M9", 80.6, 237.6],
-  ["M9", 80.6, 241.8],
-  ["M9", 80.6, 280.92],
-  ["M9", 80.6, 285.12],
-  ["M9", 80.6, 289.32],
-  ["M9", 80.6, 324.12],
-  ["M9", 80.6, 328.32],
-  ["M9", 80.6, 332.52],
-  ["M9", 102.2, 8.76],
-  ["M9", 102.2, 12.96],
-  ["M9", 102.2, 17.16],
-  ["M9", 102.2, 51.96],
-  ["M9", 102.2, 56.16],
-  ["M9", 102.2, 60.36],
-  ["M9", 102.2, 99.48],
-  ["M9", 102.2, 103.68],
-  ["M9", 102.2, 107.88],
-  ["M9", 102.2, 142.68],
-  ["M9", 102.2, 146.88],
-  ["M9", 102.2, 151.08],
-  ["M9", 102.2, 190.2],
-  ["M9", 102.2, 194.4],
-  ["M9", 102.2, 198.6],
-  ["M9", 102.2, 233.4],
-  ["M9", 102.2, 237.6],
-  ["M9", 102.2, 241.8],
-  ["M9", 102.2, 280.92],
-  ["M9", 102.2, 285.12],
-  ["M9", 102.2, 289.32],
-  ["M9", 102.2, 324.12],
-  ["M9", 102.2, 328.32],
-  ["M9", 102.2, 332.52],
-  ["M9", 123.8, 8.76],
-  ["M9", 123.8, 12.96],
-  ["M9", 123.8, 17.16],
-  ["M9", 123.8, 51.96],
-  ["M9", 123.8, 56.16],
-  ["M9", 123.8, 60.36],
-  ["M9", 123.8, 99.48],
-  ["M9", 123.8, 103.68],
-  ["M9", 123.8, 107.88],
-  ["M9", 123.8, 142.68],
-  ["M9", 123.8, 146.88],
-  ["M9", 123.8, 151.08],
-  ["M9", 123.8, 190.2],
-  ["M9", 123.8, 194.4],
-  ["M9", 123.8, 198.6],
-  ["M9", 123.8, 233.4],
-  ["M9", 123.8, 237.6],
-  ["M9", 123.8, 241.8],
-  ["M9", 123.8, 280.92],
-  ["M9", 123.8, 285.12],
-  ["M9", 123.8, 289.32],
-  ["M9", 123.8, 324.12],
-  ["M9", 123.8, 328.32],
-  ["M9", 123.8, 332.52],
-  ["M9", 145.4, 8.76],
-  ["M9", 145.4, 12.96],
-  ["M9", 145.4, 17.16],
-  ["M9", 145.4, 51.96],
-  ["M9", 145.4, 56.16],
-  ["M9", 145.4, 60.36],
-  ["M9", 145.4, 99.48],
-  ["M9", 145.4, 103.68],
-  ["M9", 145.4, 107.88],
-  ["M9", 145.4, 142.68],
-  ["M9", 145.4, 146.88],
-  ["M9", 145.4, 151.08],
-  ["M9", 145.4, 190.2],
-  ["M9", 145.4, 194.4],
-  ["M9", 145.4, 198.6],
-  ["M9", 145.4, 233.4],
-  ["M9", 145.4, 237.6],
-  ["M9", 145.4, 241.8],
-  ["M9", 145.4, 280.92],
-  ["M9", 145.4, 285.12],
-  ["M9", 145.4, 289.32],
-  ["M9", 145.4, 324.12],
-  ["M9", 145.4, 328.32],
-  ["M9", 145.4, 332.52],
-  ["M9", 167.0, 8.76],
-  ["M9", 167.0, 12.96],
-  ["M9", 167.0, 17.16],
-  ["M9", 167.0, 51.96],
-  ["M9", 167.0, 56.16],
-  ["M9", 167.0, 60.36],
-  ["M9", 167.0, 99.48],
-  ["M9", 167.0, 103.68],
-  ["M9", 167.0, 107.88],
-  ["M9", 167.0, 142.68],
-  ["M9", 167.0, 146.88],
-  ["M9", 167.0, 151.08],
-  ["M9", 167.0, 190.2],
-  ["M9", 167.0, 194.4],
-  ["M9", 167.0, 198.6],
-  ["M9", 167.0, 233.4],
-  ["M9", 167.0, 237.6],
-  ["M9", 167.0, 241.8],
-  ["M9", 167.0, 280.92],
-  ["M9", 167.0, 285.12],
-  ["M9", 167.0, 289.32],
-  ["M9", 167.0, 324.12],
-  ["M9", 167.0, 328.32],
-  ["M9", 167.0, 332.52],
-  ["M9", 188.6, 8.76],
-  ["M9", 188.6, 12.96],
-  ["M9", 188.6, 17.16],
-  ["M9", 188.6, 51.96],
-  ["M9", 188.6, 56.16],
-  ["M9", 188.6, 60.36],
-  ["M9", 188.6, 99.48],
-  ["M9", 188.6, 103.68],
-  ["M9", 188.6, 107.88],
-  ["M9", 188.6, 142.68],
-  ["M9", 188.6, 146.88],
-  ["M9", 188.6, 151.08],
-  ["M9", 188.6, 190.2],
-  ["M9", 188.6, 194.4],
-  ["M9", 188.6, 198.6],
-  ["M9", 188.6, 233.4],
-  ["M9", 188.6, 237.6],
-  ["M9", 188.6, 241.8],
-  ["M9", 188.6, 280.92],
-  ["M9", 188.6, 285.12],
-  ["M9", 188.6, 289.32],
-  ["M9", 188.6, 324.12],
-  ["M9", 188.6, 328.32],
-  ["M9", 188.6, 332.52],
-  ["M9", 210.2, 8.76],
-  ["M9", 210.2, 12.96],
-  ["M9", 210.2, 17.16],
-  ["M9", 210.2, 51.96],
-  ["M9", 210.2, 56.16],
-  ["M9", 210.2, 60.36],
-  ["M9", 210.2, 99.48],
-  ["M9", 210.2, 103.68],
-  ["M9", 210.2, 107.88],
-  ["M9", 210.2, 142.68],
-  ["M9", 210.2, 146.88],
-  ["M9", 210.2, 151.08],
-  ["M9", 210.2, 190.2],
-  ["M9", 210.2, 194.4],
-  ["M9", 210.2, 198.6],
-  ["M9", 210.2, 233.4],
-  ["M9", 210.2, 237.6],
-  ["M9", 210.2, 241.8],
-  ["M9", 210.2, 280.92],
-  ["M9", 210.2, 285.12],
-  ["M9", 210.2, 289.32],
-  ["M9", 210.2, 324.12],
-  ["M9", 210.2, 328.32],
-  ["M9", 210.2, 332.52],
-  ["M9", 231.8, 8.76],
-  ["M9", 231.8, 12.96],
-  ["M9", 231.8, 17.16],
-  ["M9", 231.8, 51.96],
-  ["M9", 231.8, 56.16],
-  ["M9", 231.8, 60.36],
-  ["M9", 231.8, 99.48],
-  ["M9", 231.8, 103.68],
-  ["M9", 231.8, 107.88],
-  ["M9", 231.8, 142.68],
-  ["M9", 231.8, 146.88],
-  ["M9", 231.8, 151.08],
-  ["M9", 231.8, 190.2],
-  ["M9", 231.8, 194.4],
-  ["M9", 231.8, 198.6],
-  ["M9", 231.8, 233.4],
-  ["M9", 231.8, 237.6],
-  ["M9", 231.8, 241.8],
-  ["M9", 231.8, 280.92],
-  ["M9", 231.8, 285.12],
-  ["M9", 231.8, 289.32],
-  ["M9", 231.8, 324.12],
-  ["M9", 231.8, 328.32],
-  ["M9", 231.8, 332.52],
-  ["M9", 253.4, 8.76],
-  ["M9", 253.4, 12.96],
-  ["M9", 253.4, 17.16],
-  ["M9", 253.4, 51.96],
-  ["M9", 253.4, 56.16],
-  ["M9", 253.4, 60.36],
-  ["M9", 253.4, 99.48],
-  ["M9", 253.4, 103.68],
-  ["M9", 253.4, 107.88],
-  ["M9", 253.4, 142.68],
-  ["M9", 253.4, 146.88],
-  ["M9", 253.4, 151.08],
-  ["M9", 253.4, 190.2],
-  ["M9", 253.4, 194.4],
-  ["M9", 253.4, 198.6],
-  ["M9", 253.4, 233.4],
-  ["M9", 253.4, 237.6],
-  ["M9", 253.4, 241.8],
-  ["M9", 253.4, 280.92],
-  ["M9", 253.4, 285.12],
-  ["M9", 253.4, 289.32],
-  ["M9", 253.4, 324.12],
-  ["M9", 253.4, 328.32],
-  ["M9", 253.4, 332.52],
-  ["M9", 275.0, 8.76],
-  ["M9", 275.0, 12.96],
-  ["M9", 275.0, 17.16],
-  ["M9", 275.0, 51.96],
-  ["M9", 275.0, 56.16],
-  ["M9", 275.0, 60.36],
-  ["M9", 275.0, 99.48],
-  ["M9", 275.0, 103.68],
-  ["M9", 275.0, 107.88],
-  ["M9", 275.0, 142.68],
-  ["M9", 275.0, 146.88],
-  ["M9", 275.0, 151.08],
-  ["M9", 275.0, 190.2],
-  ["M9", 275.0, 194.4],
-  ["M9", 275.0, 198.6],
-  ["M9", 275.0, 233.4],
-  ["M9", 275.0, 237.6],
-  ["M9", 275.0, 241.8],
-  ["M9", 275.0, 280.92],
-  ["M9", 275.0, 285.12],
-  ["M9", 275.0, 289.32],
-  ["M9", 275.0, 324.12],
-  ["M9", 275.0, 328.32],
-  ["M9", 275.0, 332.52],
-  ["M9", 296.6, 8.76],
-  ["M9", 296.6, 12.96],
-  ["M9", 296.6, 17.16],
-  ["M9", 296.6, 51.96],
-  ["M9", 296.6, 56.16],
-  ["M9", 296.6, 60.36],
-  ["M9", 296.6, 99.48],
-  ["M9", 296.6, 103.68],
-  ["M9", 296.6, 107.88],
-  ["M9", 296.6, 142.68],
-  ["M9", 296.6, 146.88],
-  ["M9", 296.6, 151.08],
-  ["M9", 296.6, 190.2],
-  ["M9", 296.6, 194.4],
-  ["M9", 296.6, 198.6],
-  ["M9", 296.6, 233.4],
-  ["M9", 296.6, 237.6],
-  ["M9", 296.6, 241.8],
-  ["M9", 296.6, 280.92],
-  ["M9", 296.6, 285.12],
-  ["M9", 296.6, 289.32],
-  ["M9", 296.6, 324.12],
-  ["M9", 296.6, 328.32],
-  ["M9", 296.6, 332.52],
-  ["M9", 318.2, 8.76],
-  ["M9", 318.2, 12.96],
-  ["M9", 318.2, 17.16],
-  ["M9", 318.2, 51.96],
-  ["M9", 318.2, 56.16],
-  ["M9", 318.2, 60.36],
-  ["M9", 318.2, 99.48],
-  ["M9", 318.2, 103.68],
-  ["M9", 318.2, 107.88],
-  ["M9", 318.2, 142.68],
-  ["M9", 318.2, 146.88],
-  ["M9", 318.2, 151.08],
-  ["M9", 318.2, 190.2],
-  ["M9", 318.2, 194.4],
-  ["M9", 318.2, 198.6],
-  ["M9", 318.2, 233.4],
-  ["M9", 318.2, 237.6],
-  ["M9", 318.2, 241.8],
-  ["M9", 318.2, 280.92],
-  ["M9", 318.2, 285.12],
-  ["M9", 318.2, 289.32],
-  ["M9", 318.2, 324.12],
-  ["M9", 318.2, 328.32],
-  ["M9", 318.2, 332.52],
-  ["M9", 339.8, 8.76],
-  ["M9", 339.8, 12.96],
-  ["M9", 339.8, 17.16],
-  ["M9", 339.8, 51.96],
-  ["M9", 339.8, 56.16],
-  ["M9", 339.8, 60.36],
-  ["M9", 339.8, 99.48],
-  ["M9", 339.8, 103.68],
-  ["M9", 339.8, 107.88],
-  ["M9", 339.8, 142.68],
-  ["M9", 339.8, 146.88],
-  ["M9", 339.8, 151.08],
-  ["M9", 339.8, 190.2],
-  ["M9", 339.8, 194.4],
-  ["M9", 339.8, 198.6],
-  ["M9", 339.8, 233.4],
-  ["M9", 339.8, 237.6],
-  ["M9", 339.8, 241.8],
-  ["M9", 339.8, 280.92],
-  ["M9", 339.8, 285.12],
-  ["M9", 339.8, 289.32],
-  ["M9", 339.8, 324.12],
-  ["M9", 339.8, 328.32],
-  ["M9", 339.8, 332.52],
+  ["M9", 15.8, 9.03],
+  ["M9", 15.8, 13.23],
+  ["M9", 15.8, 17.43],
+  ["M9", 15.8, 53.31],
+  ["M9", 15.8, 57.51],
+  ["M9", 15.8, 61.71],
+  ["M9", 15.8, 101.91],
+  ["M9", 15.8, 106.11],
+  ["M9", 15.8, 110.31],
+  ["M9", 15.8, 146.19],
+  ["M9", 15.8, 150.39],
+  ["M9", 15.8, 154.59],
+  ["M9", 15.8, 194.79],
+  ["M9", 15.8, 198.99],
+  ["M9", 15.8, 203.19],
+  ["M9", 15.8, 239.07],
+  ["M9", 15.8, 243.27],
+  ["M9", 15.8, 247.47],
+  ["M9", 15.8, 287.67],
+  ["M9", 15.8, 291.87],
+  ["M9", 15.8, 296.07],
+  ["M9", 15.8, 331.95],
+  ["M9", 15.8, 336.15],
+  ["M9", 15.8, 340.35],
+  ["M9", 37.4, 9.03],
+  ["M9", 37.4, 13.23],
+  ["M9", 37.4, 17.43],
+  ["M9", 37.4, 53.31],
+  ["M9", 37.4, 57.51],
+  ["M9", 37.4, 61.71],
+  ["M9", 37.4, 101.91],
+  ["M9", 37.4, 106.11],
+  ["M9", 37.4, 110.31],
+  ["M9", 37.4, 146.19],
+  ["M9", 37.4, 150.39],
+  ["M9", 37.4, 154.59],
+  ["M9", 37.4, 194.79],
+  ["M9", 37.4, 198.99],
+  ["M9", 37.4, 203.19],
+  ["M9", 37.4, 239.07],
+  ["M9", 37.4, 243.27],
+  ["M9", 37.4, 247.47],
+  ["M9", 37.4, 287.67],
+  ["M9", 37.4, 291.87],
+  ["M9", 37.4, 296.07],
+  ["M9", 37.4, 331.95],
+  ["M9", 37.4, 336.15],
+  ["M9", 37.4, 340.35],
+  ["M9", 59.0, 9.03],
+  ["M9", 59.0, 13.23],
+  ["M9", 59.0, 17.43],
+  ["M9", 59.0, 53.31],
+  ["M9", 59.0, 57.51],
+  ["M9", 59.0, 61.71],
+  ["M9", 59.0, 101.91],
+  ["M9", 59.0, 106.11],
+  ["M9", 59.0, 110.31],
+  ["M9", 59.0, 146.19],
+  ["M9", 59.0, 150.39],
+  ["M9", 59.0, 154.59],
+  ["M9", 59.0, 194.79],
+  ["M9", 59.0, 198.99],
+  ["M9", 59.0, 203.19],
+  ["M9", 59.0, 239.07],
+  ["M9", 59.0, 243.27],
+  ["M9", 59.0, 247.47],
+  ["M9", 59.0, 287.67],
+  ["M9", 59.0, 291.87],
+  ["M9", 59.0, 296.07],
+  ["M9", 59.0, 331.95],
+  ["M9", 59.0, 336.15],
+  ["M9", 59.0, 340.35],
+  ["M9", 80.6, 9.03],
+  ["M9", 80.6, 13.23],
+  ["M9", 80.6, 17.43],
+  ["M9", 80.6, 53.31],
+  ["M9", 80.6, 57.51],
+  ["M9", 80.6, 61.71],
+  ["M9", 80.6, 101.91],
+  ["M9", 80.6, 106.11],
+  ["M9", 80.6, 110.31],
+  ["M9", 80.6, 146.19],
+  ["M9", 80.6, 150.39],
+  ["M9", 80.6, 154.59],
+  ["M9", 80.6, 194.79],
+  ["M9", 80.6, 198.99],
+  ["M9", 80.6, 203.19],
+  ["M9", 80.6, 239.07],
+  ["M9", 80.6, 243.27],
+  ["M9", 80.6, 247.47],
+  ["M9", 80.6, 287.67],
+  ["M9", 80.6, 291.87],
+  ["M9", 80.6, 296.07],
+  ["M9", 80.6, 331.95],
+  ["M9", 80.6, 336.15],
+  ["M9", 80.6, 340.35],
+  ["M9", 102.2, 9.03],
+  ["M9", 102.2, 13.23],
+  ["M9", 102.2, 17.43],
+  ["M9", 102.2, 53.31],
+  ["M9", 102.2, 57.51],
+  ["M9", 102.2, 61.71],
+  ["M9", 102.2, 101.91],
+  ["M9", 102.2, 106.11],
+  ["M9", 102.2, 110.31],
+  ["M9", 102.2, 146.19],
+  ["M9", 102.2, 150.39],
+  ["M9", 102.2, 154.59],
+  ["M9", 102.2, 194.79],
+  ["M9", 102.2, 198.99],
+  ["M9", 102.2, 203.19],
+  ["M9", 102.2, 239.07],
+  ["M9", 102.2, 243.27],
+  ["M9", 102.2, 247.47],
+  ["M9", 102.2, 287.67],
+  ["M9", 102.2, 291.87],
+  ["M9", 102.2, 296.07],
+  ["M9", 102.2, 331.95],
+  ["M9", 102.2, 336.15],
+  ["M9", 102.2, 340.35],
+  ["M9", 123.8, 9.03],
+  ["M9", 123.8, 13.23],
+  ["M9", 123.8, 17.43],
+  ["M9", 123.8, 53.31],
+  ["M9", 123.8, 57.51],
+  ["M9", 123.8, 61.71],
+  ["M9", 123.8, 101.91],
+  ["M9", 123.8, 106.11],
+  ["M9", 123.8, 110.31],
+  ["M9", 123.8, 146.19],
+  ["M9", 123.8, 150.39],
+  ["M9", 123.8, 154.59],
+  ["M9", 123.8, 194.79],
+  ["M9", 123.8, 198.99],
+  ["M9", 123.8, 203.19],
+  ["M9", 123.8, 239.07],
+  ["M9", 123.8, 243.27],
+  ["M9", 123.8, 247.47],
+  ["M9", 123.8, 287.67],
+  ["M9", 123.8, 291.87],
+  ["M9", 123.8, 296.07],
+  ["M9", 123.8, 331.95],
+  ["M9", 123.8, 336.15],
+  ["M9", 123.8, 340.35],
+  ["M9", 145.4, 9.03],
+  ["M9", 145.4, 13.23],
+  ["M9", 145.4, 17.43],
+  ["M9", 145.4, 53.31],
+  ["M9", 145.4, 57.51],
+  ["M9", 145.4, 61.71],
+  ["M9", 145.4, 101.91],
+  ["M9", 145.4, 106.11],
+  ["M9", 145.4, 110.31],
+  ["M9", 145.4, 146.19],
+  ["M9", 145.4, 150.39],
+  ["M9", 145.4, 154.59],
+  ["M9", 145.4, 194.79],
+  ["M9", 145.4, 198.99],
+  ["M9", 145.4, 203.19],
+  ["M9", 145.4, 239.07],
+  ["M9", 145.4, 243.27],
+  ["M9", 145.4, 247.47],
+  ["M9", 145.4, 287.67],
+  ["M9", 145.4, 291.87],
+  ["M9", 145.4, 296.07],
+  ["M9", 145.4, 331.95],
+  ["M9", 145.4, 336.15],
+  ["M9", 145.4, 340.35],
+  ["M9", 167.0, 9.03],
+  ["M9", 167.0, 13.23],
+  ["M9", 167.0, 17.43],
+  ["M9", 167.0, 53.31],
+  ["M9", 167.0, 57.51],
+  ["M9", 167.0, 61.71],
+  ["M9", 167.0, 101.91],
+  ["M9", 167.0, 106.11],
+  ["M9", 167.0, 110.31],
+  ["M9", 167.0, 146.19],
+  ["M9", 167.0, 150.39],
+  ["M9", 167.0, 154.59],
+  ["M9", 167.0, 194.79],
+  ["M9", 167.0, 198.99],
+  ["M9", 167.0, 203.19],
+  ["M9", 167.0, 239.07],
+  ["M9", 167.0, 243.27],
+  ["M9", 167.0, 247.47],
+  ["M9", 167.0, 287.67],
+  ["M9", 167.0, 291.87],
+  ["M9", 167.0, 296.07],
+  ["M9", 167.0, 331.95],
+  ["M9", 167.0, 336.15],
+  ["M9", 167.0, 340.35],
+  ["M9", 188.6, 9.03],
+  ["M9", 188.6, 13.23],
+  ["M9", 188.6, 17.43],
+  ["M9", 188.6, 53.31],
+  ["M9", 188.6, 57.51],
+  ["M9", 188.6, 61.71],
+  ["M9", 188.6, 101.91],
+  ["M9", 188.6, 106.11],
+  ["M9", 188.6, 110.31],
+  ["M9", 188.6, 146.19],
+  ["M9", 188.6, 150.39],
+  ["M9", 188.6, 154.59],
+  ["M9", 188.6, 194.79],
+  ["M9", 188.6, 198.99],
+  ["M9", 188.6, 203.19],
+  ["M9", 188.6, 239.07],
+  ["M9", 188.6, 243.27],
+  ["M9", 188.6, 247.47],
+  ["M9", 188.6, 287.67],
+  ["M9", 188.6, 291.87],
+  ["M9", 188.6, 296.07],
+  ["M9", 188.6, 331.95],
+  ["M9", 188.6, 336.15],
+  ["M9", 188.6, 340.35],
+  ["M9", 210.2, 9.03],
+  ["M9", 210.2, 13.23],
+  ["M9", 210.2, 17.43],
+  ["M9", 210.2, 53.31],
+  ["M9", 210.2, 57.51],
+  ["M9", 210.2, 61.71],
+  ["M9", 210.2, 101.91],
+  ["M9", 210.2, 106.11],
+  ["M9", 210.2, 110.31],
+  ["M9", 210.2, 146.19],
+  ["M9", 210.2, 150.39],
+  ["M9", 210.2, 154.59],
+  ["M9", 210.2, 194.79],
+  ["M9", 210.2, 198.99],
+  ["M9", 210.2, 203.19],
+  ["M9", 210.2, 239.07],
+  ["M9", 210.2, 243.27],
+  ["M9", 210.2, 247.47],
+  ["M9", 210.2, 287.67],
+  ["M9", 210.2, 291.87],
+  ["M9", 210.2, 296.07],
+  ["M9", 210.2, 331.95],
+  ["M9", 210.2, 336.15],
+  ["M9", 210.2, 340.35],
+  ["M9", 231.8, 9.03],
+  ["M9", 231.8, 13.23],
+  ["M9", 231.8, 17.43],
+  ["M9", 231.8, 53.31],
+  ["M9", 231.8, 57.51],
+  ["M9", 231.8, 61.71],
+  ["M9", 231.8, 101.91],
+  ["M9", 231.8, 106.11],
+  ["M9", 231.8, 110.31],
+  ["M9", 231.8, 146.19],
+  ["M9", 231.8, 150.39],
+  ["M9", 231.8, 154.59],
+  ["M9", 231.8, 194.79],
+  ["M9", 231.8, 198.99],
+  ["M9", 231.8, 203.19],
+  ["M9", 231.8, 239.07],
+  ["M9", 231.8, 243.27],
+  ["M9", 231.8, 247.47],
+  ["M9", 231.8, 287.67],
+  ["M9", 231.8, 291.87],
+  ["M9", 231.8, 296.07],
+  ["M9", 231.8, 331.95],
+  ["M9", 231.8, 336.15],
+  ["M9", 231.8, 340.35],
+  ["M9", 253.4, 9.03],
+  ["M9", 253.4, 13.23],
+  ["M9", 253.4, 17.43],
+  ["M9", 253.4, 53.31],
+  ["M9", 253.4, 57.51],
+  ["M9", 253.4, 61.71],
+  ["M9", 253.4, 101.91],
+  ["M9", 253.4, 106.11],
+  ["M9", 253.4, 110.31],
+  ["M9", 253.4, 146.19],
+  ["M9", 253.4, 150.39],
+  ["M9", 253.4, 154.59],
+  ["M9", 253.4, 194.79],
+  ["M9", 253.4, 198.99],
+  ["M9", 253.4, 203.19],
+  ["M9", 253.4, 239.07],
+  ["M9", 253.4, 243.27],
+  ["M9", 253.4, 247.47],
+  ["M9", 253.4, 287.67],
+  ["M9", 253.4, 291.87],
+  ["M9", 253.4, 296.07],
+  ["M9", 253.4, 331.95],
+  ["M9", 253.4, 336.15],
+  ["M9", 253.4, 340.35],
+  ["M9", 275.0, 9.03],
+  ["M9", 275.0, 13.23],
+  ["M9", 275.0, 17.43],
+  ["M9", 275.0, 53.31],
+  ["M9", 275.0, 57.51],
+  ["M9", 275.0, 61.71],
+  ["M9", 275.0, 101.91],
+  ["M9", 275.0, 106.11],
+  ["M9", 275.0, 110.31],
+  ["M9", 275.0, 146.19],
+  ["M9", 275.0, 150.39],
+  ["M9", 275.0, 154.59],
+  ["M9", 275.0, 194.79],
+  ["M9", 275.0, 198.99],
+  ["M9", 275.0, 203.19],
+  ["M9", 275.0, 239.07],
+  ["M9", 275.0, 243.27],
+  ["M9", 275.0, 247.47],
+  ["M9", 275.0, 287.67],
+  ["M9", 275.0, 291.87],
+  ["M9", 275.0, 296.07],
+  ["M9", 275.0, 331.95],
+  ["M9", 275.0, 336.15],
+  ["M9", 275.0, 340.35],
+  ["M9", 296.6, 9.03],
+  ["M9", 296.6, 13.23],
+  ["M9", 296.6, 17.43],
+  ["M9", 296.6, 53.31],
+  ["M9", 296.6, 57.51],
+  ["M9", 296.6, 61.71],
+  ["M9", 296.6, 101.91],
+  ["M9", 296.6, 106.11],
+  ["M9", 296.6, 110.31],
+  ["M9", 296.6, 146.19],
+  ["M9", 296.6, 150.39],
+  ["M9", 296.6, 154.59],
+  ["M9", 296.6, 194.79],
+  ["M9", 296.6, 198.99],
+  ["M9", 296.6, 203.19],
+  ["M9", 296.6, 239.07],
+  ["M9", 296.6, 243.27],
+  ["M9", 296.6, 247.47],
+  ["M9", 296.6, 287.67],
+  ["M9", 296.6, 291.87],
+  ["M9", 296.6, 296.07],
+  ["M9", 296.6, 331.95],
+  ["M9", 296.6, 336.15],
+  ["M9", 296.6, 340.35],
+  ["M9", 318.2, 9.03],
+  ["M9", 318.2, 13.23],
+  ["M9", 318.2, 17.43],
+  ["M9", 318.2, 53.31],
+  ["M9", 318.2, 57.51],
+  ["M9", 318.2, 61.71],
+  ["M9", 318.2, 101.91],
+  ["M9", 318.2, 106.11],
+  ["M9", 318.2, 110.31],
+  ["M9", 318.2, 146.19],
+  ["M9", 318.2, 150.39],
+  ["M9", 318.2, 154.59],
+  ["M9", 318.2, 194.79],
+  ["M9", 318.2, 198.99],
+  ["M9", 318.2, 203.19],
+  ["M9", 318.2, 239.07],
+  ["M9", 318.2, 243.27],
+  ["M9", 318.2, 247.47],
+  ["M9", 318.2, 287.67],
+  ["M9", 318.2, 291.87],
+  ["M9", 318.2, 296.07],
+  ["M9", 318.2, 331.95],
+  ["M9", 318.2, 336.15],
+  ["M9", 318.2, 340.35],
+  ["M9", 339.8, 9.03],
+  ["M9", 339.8, 13.23],
+  ["M9", 339.8, 17.43],
+  ["M9", 339.8, 53.31],
+  ["M9", 339.8, 57.51],
+  ["M9", 339.8, 61.71],
+  ["M9", 339.8, 101.91],
+  ["M9", 339.8, 106.11],
+  ["M9", 339.8, 110.31],
+  ["M9", 339.8, 146.19],
+  ["M9", 339.8, 150.39],
+  ["M9", 339.8, 154.59],
+  ["M9", 339.8, 194.79],
+  ["M9", 339.8, 198.99],
+  ["M9", 339.8, 203.19],
+  ["M9", 339.8, 239.07],
+  ["M9", 339.8, 243.27],
+  ["M9", 339.8, 247.47],
+  ["M9", 339.8, 287.67],
+  ["M9", 339.8, 291.87],
+  ["M9", 339.8, 296.07],
+  ["M9", 339.8, 331.95],
+  ["M9", 339.8, 336.15],
+  ["M9", 339.8, 340.35],
 ]
 sources.VSS = [
-  ["M9", 5.0, 30.36],
-  ["M9", 5.0, 34.56],
-  ["M9", 5.0, 38.76],
-  ["M9", 5.0, 73.56],
-  ["M9", 5.0, 77.76],
-  ["M9", 5.0, 81.96],
-  ["M9", 5.0, 121.08],
-  ["M9", 5.0, 125.28],
-  ["M9", 5.0, 129.48],
-  ["M9", 5.0, 164.28],
-  ["M9", 5.0, 168.48],
-  ["M9", 5.0, 172.68],
-  ["M9", 5.0, 211.8],
-  ["M9", 5.0, 216.0],
-  ["M9", 5.0, 220.2],
-  ["M9", 5.0, 255.0],
-  ["M9", 5.0, 259.2],
-  ["M9", 5.0, 263.4],
-  ["M9", 5.0, 302.52],
-  ["M9", 5.0, 306.72],
-  ["M9", 5.0, 310.92],
-  ["M9", 5.0, 345.72],
-  ["M9", 5.0, 349.92],
-  ["M9", 5.0, 354.12],
-  ["M9", 26.6, 30.36],
-  ["M9", 26.6, 34.56],
-  ["M9", 26.6, 38.76],
-  ["M9", 26.6, 73.56],
-  ["M9", 26.6, 77.76],
-  ["M9", 26.6, 81.96],
-  ["M9", 26.6, 121.08],
-  ["M9", 26.6, 125.28],
-  ["M9", 26.6, 129.48],
-  ["M9", 26.6, 164.28],
-  ["M9", 26.6, 168.48],
-  ["M9", 26.6, 172.68],
-  ["M9", 26.6, 211.8],
-  ["M9", 26.6, 216.0],
-  ["M9", 26.6, 220.2],
-  ["M9", 26.6, 255.0],
-  ["M9", 26.6, 259.2],
-  ["M9", 26.6, 263.4],
-  ["M9", 26.6, 302.52],
-  ["M9", 26.6, 306.72],
-  ["M9", 26.6, 310.92],
-  ["M9", 26.6, 345.72],
-  ["M9", 26.6, 349.92],
-  ["M9", 26.6, 354.12],
-  ["M9", 48.2, 30.36],
-  ["M9", 48.2, 34.56],
-  ["M9", 48.2, 38.76],
-  ["M9", 48.2, 73.56],
-  ["M9", 48.2, 77.76],
-  ["M9", 48.2, 81.96],
-  ["M9", 48.2, 121.08],
-  ["M9", 48.2, 125.28],
-  ["M9", 48.2, 129.48],
-  ["M9", 48.2, 164.28],
-  ["M9", 48.2, 168.48],
-  ["M9", 48.2, 172.68],
-  ["M9", 48.2, 211.8],
-  ["M9", 48.2, 216.0],
-  ["M9", 48.2, 220.2],
-  ["M9", 48.2, 255.0],
-  ["M9", 48.2, 259.2],
-  ["M9", 48.2, 263.4],
-  ["M9", 48.2, 302.52],
-  ["M9", 48.2, 306.72],
-  ["M9", 48.2, 310.92],
-  ["M9", 48.2, 345.72],
-  ["M9", 48.2, 349.92],
-  ["M9", 48.2, 354.12],
-  ["M9", 69.8, 30.36],
-  ["M9", 69.8, 34.56],
-  ["M9", 69.8, 38.76],
-  ["M9", 69.8, 73.56],
-  ["M9", 69.8, 77.76],
-  ["M9", 69.8, 81.96],
-  ["M9", 69.8, 121.08],
-  ["M9", 69.8, 125.28],
-  ["M9", 69.8, 129.48],
-  ["M9", 69.8, 164.28],
-  ["M9", 69.8, 168.48],
-  ["M9", 69.8, 172.68],
-  ["M9", 69.8, 211.8],
-  ["M9", 69.8, 216.0],
-  ["M9", 69.8, 220.2],
-  ["M9", 69.8, 255.0],
-  ["M9", 69.8, 259.2],
-  ["M9", 69.8, 263.4],
-  ["M9", 69.8, 302.52],
-  ["M9", 69.8, 306.72],
-  ["M9", 69.8, 310.92],
-  ["M9", 69.8, 345.72],
-  ["M9", 69.8, 349.92],
-  ["M9", 69.8, 354.12],
-  ["M9", 91.4, 30.36],
-  ["M9", 91.4, 34.56],
-  ["M9", 91.4, 38.76],
-  ["M9", 91.4, 73.56],
-  ["M9", 91.4, 77.76],
-  ["M9", 91.4, 81.96],
-  ["M9", 91.4, 121.08],
-  ["M9", 91.4, 125.28],
-  ["M9", 91.4, 129.48],
-  ["M9", 91.4, 164.28],
-  ["M9", 91.4, 168.48],
-  ["M9", 91.4, 172.68],
-  ["M9", 91.4, 211.8],
-  ["M9", 91.4, 216.0],
-  ["M9", 91.4, 220.2],
-  ["M9", 91.4, 255.0],
-  ["M9", 91.4, 259.2],
-  ["M9", 91.4, 263.4],
-  ["M9", 91.4, 302.52],
-  ["M9", 91.4, 306.72],
-  ["M9", 91.4, 310.92],
-  ["M9", 91.4, 345.72],
-  ["M9", 91.4, 349.92],
-  ["M9", 91.4, 354.12],
-  ["M9", 113.0, 30.36],
-  ["M9", 113.0, 34.56],
-  ["M9", 113.0, 38.76],
-  ["M9", 113.0, 73.56],
-  ["M9", 113.0, 77.76],
-  ["M9", 113.0, 81.96],
-  ["M9", 113.0, 121.08],
-  ["M9", 113.0, 125.28],
-  ["M9", 113.0, 129.48],
-  ["M9", 113.0, 164.28],
-  ["M9", 113.0, 168.48],
-  ["M9", 113.0, 172.68],
-  ["M9", 113.0, 211.8],
-  ["M9", 113.0, 216.0],
-  ["M9", 113.0, 220.2],
-  ["M9", 113.0, 255.0],
-  ["M9", 113.0, 259.2],
-  ["M9", 113.0, 263.4],
-  ["M9", 113.0, 302.52],
-  ["M9", 113.0, 306.72],
-  ["M9", 113.0, 310.92],
-  ["M9", 113.0, 345.72],
-  ["M9", 113.0, 349.92],
-  ["M9", 113.0, 354.12],
-  ["M9", 134.6, 30.36],
-  ["M9", 134.6, 34.56],
-  ["M9", 134.6, 38.76],
-  ["M9", 134.6, 73.56],
-  ["M9", 134.6, 77.76],
-  ["M9", 134.6, 81.96],
-  ["M9", 134.6, 121.08],
-  ["M9", 134.6, 125.28],
-  ["M9", 134.6, 129.48],
-  ["M9", 134.6, 164.28],
-  ["M9", 134.6, 168.48],
-  ["M9", 134.6, 172.68],
-  ["M9", 134.6, 211.8],
-  ["M9", 134.6, 216.0],
-  ["M9", 134.6, 220.2],
-  ["M9", 134.6, 255.0],
-  ["M9", 134.6, 259.2],
-  ["M9", 134.6, 263.4],
-  ["M9", 134.6, 302.52],
-  ["M9", 134.6, 306.72],
-  ["M9", 134.6, 310.92],
-  ["M9", 134.6, 345.72],
-  ["M9", 134.6, 349.92],
-  ["M9", 134.6, 354.12],
-  ["M9", 156.2, 30.36],
-  ["M9", 156.2, 34.56],
-  ["M9", 156.2, 38.76],
-  ["M9", 156.2, 73.56],
-  ["M9", 156.2, 77.76],
-  ["M9", 156.2, 81.96],
-  ["M9", 156.2, 121.08],
-  ["M9", 156.2, 125.28],
-  ["M9", 156.2, 129.48],
-  ["M9", 156.2, 164.28],
-  ["M9", 156.2, 168.48],
-  ["M9", 156.2, 172.68],
-  ["M9", 156.2, 211.8],
-  ["M9", 156.2, 216.0],
-  ["M9", 156.2, 220.2],
-  ["M9", 156.2, 255.0],
-  ["M9", 156.2, 259.2],
-  ["M9", 156.2, 263.4],
-  ["M9", 156.2, 302.52],
-  ["M9", 156.2, 306.72],
-  ["M9", 156.2, 310.92],
-  ["M9", 156.2, 345.72],
-  ["M9", 156.2, 349.92],
-  ["M9", 156.2, 354.12],
-  ["M9", 177.8, 30.36],
-  ["M9", 177.8, 34.56],
-  ["M9", 177.8, 38.76],
-  ["M9", 177.8, 73.56],
-  ["M9", 177.8, 77.76],
-  ["M9", 177.8, 81.96],
-  ["M9", 177.8, 121.08],
-  ["M9", 177.8, 125.28],
-  ["M9", 177.8, 129.48],
-  ["M9", 177.8, 164.28],
-  ["M9", 177.8, 168.48],
-  ["M9", 177.8, 172.68],
-  ["M9", 177.8, 211.8],
-  ["M9", 177.8, 216.0],
-  ["M9", 177.8, 220.2],
-  ["M9", 177.8, 255.0],
-  ["M9", 177.8, 259.2],
-  ["M9", 177.8, 263.4],
-  ["M9", 177.8, 302.52],
-  ["M9", 177.8, 306.72],
-  ["M9", 177.8, 310.92],
-  ["M9", 177.8, 345.72],
-  ["M9", 177.8, 349.92],
-  ["M9", 177.8, 354.12],
-  ["M9", 199.4, 30.36],
-  ["M9", 199.4, 34.56],
-  ["M9", 199.4, 38.76],
-  ["M9", 199.4, 73.56],
-  ["M9", 199.4, 77.76],
-  ["M9", 199.4, 81.96],
-  ["M9", 199.4, 121.08],
-  ["M9", 199.4, 125.28],
-  ["M9", 199.4, 129.48],
-  ["M9", 199.4, 164.28],
-  ["M9", 199.4, 168.48],
-  ["M9", 199.4, 172.68],
-  ["M9", 199.4, 211.8],
-  ["M9", 199.4, 216.0],
-  ["M9", 199.4, 220.2],
-  ["M9", 199.4, 255.0],
-  ["M9", 199.4, 259.2],
-  ["M9", 199.4, 263.4],
-  ["M9", 199.4, 302.52],
-  ["M9", 199.4, 306.72],
-  ["M9", 199.4, 310.92],
-  ["M9", 199.4, 345.72],
-  ["M9", 199.4, 349.92],
-  ["M9", 199.4, 354.12],
-  ["M9", 221.0, 30.36],
-  ["M9", 221.0, 34.56],
-  ["M9", 221.0, 38.76],
-  ["M9", 221.0, 73.56],
-  ["M9", 221.0, 77.76],
-  ["M9", 221.0, 81.96],
-  ["M9", 221.0, 121.08],
-  ["M9", 221.0, 125.28],
-  ["M9", 221.0, 129.48],
-  ["M9", 221.0, 164.28],
-  ["M9", 221.0, 168.48],
-  ["M9", 221.0, 172.68],
-  ["M9", 221.0, 211.8],
-  ["M9", 221.0, 216.0],
-  ["M9", 221.0, 220.2],
-  ["M9", 221.0, 255.0],
-  ["M9", 221.0, 259.2],
-  ["M9", 221.0, 263.4],
-  ["M9", 221.0, 302.52],
-  ["M9", 221.0, 306.72],
-  ["M9", 221.0, 310.92],
-  ["M9", 221.0, 345.72],
-  ["M9", 221.0, 349.92],
-  ["M9", 221.0, 354.12],
-  ["M9", 242.6, 30.36],
-  ["M9", 242.6, 34.56],
-  ["M9", 242.6, 38.76],
-  ["M9", 242.6, 73.56],
-  ["M9", 242.6, 77.76],
-  ["M9", 242.6, 81.96],
-  ["M9", 242.6, 121.08],
-  ["M9", 242.6, 125.28],
-  ["M9", 242.6, 129.48],
-  ["M9", 242.6, 164.28],
-  ["M9", 242.6, 168.48],
-  ["M9", 242.6, 172.68],
-  ["M9", 242.6, 211.8],
-  ["M9", 242.6, 216.0],
-  ["M9", 242.6, 220.2],
-  ["M9", 242.6, 255.0],
-  ["M9", 242.6, 259.2],
-  ["M9", 242.6, 263.4],
-  ["M9", 242.6, 302.52],
-  ["M9", 242.6, 306.72],
-  ["M9", 242.6, 310.92],
-  ["M9", 242.6, 345.72],
-  ["M9", 242.6, 349.92],
-  ["M9", 242.6, 354.12],
-  ["M9", 264.2, 30.36],
-  ["M9", 264.2, 34.56],
-  ["M9", 264.2, 38.76],
-  ["M9", 264.2, 73.56],
-  ["M9", 264.2, 77.76],
-  ["M9", 264.2, 81.96],
-  ["M9", 264.2, 121.08],
-  ["M9", 264.2, 125.28],
-  ["M9", 264.2, 129.48],
-  ["M9", 264.2, 164.28],
-  ["M9", 264.2, 168.48],
-  ["M9", 264.2, 172.68],
-  ["M9", 264.2, 211.8],
-  ["M9", 264.2, 216.0],
-  ["M9", 264.2, 220.2],
-  ["M9", 264.2, 255.0],
-  ["M9", 264.2, 259.2],
-  ["M9", 264.2, 263.4],
-  ["M9", 264.2, 302.52],
-  ["M9", 264.2, 306.72],
-  ["M9", 264.2, 310.92],
-  ["M9", 264.2, 345.72],
-  ["M9", 264.2, 349.92],
-  ["M9", 264.2, 354.12],
-  ["M9", 285.8, 30.36],
-  ["M9", 285.8, 34.56],
-  ["M9", 285.8, 38.76],
-  ["M9", 285.8, 73.56],
-  ["M9", 285.8, 77.76],
-  ["M9", 285.8, 81.96],
-  ["M9", 285.8, 121.08],
-  ["M9", 285.8, 125.28],
-  ["M9", 285.8, 129.48],
-  ["M9", 285.8, 164.28],
-  ["M9", 285.8, 168.48],
-  ["M9", 285.8, 172.68],
-  ["M9", 285.8, 211.8],
-  ["M9", 285.8, 216.0],
-  ["M9", 285.8, 220.2],
-  ["M9", 285.8, 255.0],
-  ["M9", 285.8, 259.2],
-  ["M9", 285.8, 263.4],
-  ["M9", 285.8, 302.52],
-  ["M9", 285.8, 306.72],
-  ["M9", 285.8, 310.92],
-  ["M9", 285.8, 345.72],
-  ["M9", 285.8, 349.92],
-  ["M9", 285.8, 354.12],
-  ["M9", 307.4, 30.36],
-  ["M9", 307.4, 34.56],
-  ["M9", 307.4, 38.76],
-  ["M9", 307.4, 73.56],
-  ["M9", 307.4, 77.76],
-  ["M9", 307.4, 81.96],
-  ["M9", 307.4, 121.08],
-  ["M9", 307.4, 125.28],
-  ["M9", 307.4, 129.48],
-  ["M9", 307.4, 164.28],
-  ["M9", 307.4, 168.48],
-  ["M9", 307.4, 172.68],
-  ["M9", 307.4, 211.8],
-  ["M9", 307.4, 216.0],
-  ["M9", 307.4, 220.2],
-  ["M9", 307.4, 255.0],
-  ["M9", 307.4, 259.2],
-  ["M9", 307.4, 263.4],
-  ["M9", 307.4, 302.52],
-  ["M9", 307.4, 306.72],
-  ["M9", 307.4, 310.92],
-  ["M9", 307.4, 345.72],
-  ["M9", 307.4, 349.92],
-  ["M9", 307.4, 354.12],
-  ["M9", 329.0, 30.36],
-  ["M9", 329.0, 34.56],
-  ["M9", 329.0, 38.76],
-  ["M9", 329.0, 73.56],
-  ["M9", 329.0, 77.76],
-  ["M9", 329.0, 81.96],
-  ["M9", 329.0, 121.08],
-  ["M9", 329.0, 125.28],
-  ["M9", 329.0, 129.48],
-  ["M9", 329.0, 164.28],
-  ["M9", 329.0, 168.48],
-  ["M9", 329.0, 172.68],
-  ["M9", 329.0, 211.8],
-  ["M9", 329.0, 216.0],
-  ["M9", 329.0, 220.2],
-  ["M9", 329.0, 255.0],
-  ["M9", 329.0, 259.2],
-  ["M9", 329.0, 263.4],
-  ["M9", 329.0, 302.52],
-  ["M9", 329.0, 306.72],
-  ["M9", 329.0, 310.92],
-  ["M9", 329.0, 345.72],
-  ["M9", 329.0, 349.92],
-  ["M9", 329.0, 354.12],
+  ["M9", 5.0, 31.17],
+  ["M9", 5.0, 35.37],
+  ["M9", 5.0, 39.57],
+  ["M9", 5.0, 75.45],
+  ["M9", 5.0, 79.65],
+  ["M9", 5.0, 83.85],
+  ["M9", 5.0, 124.05],
+  ["M9", 5.0, 128.25],
+  ["M9", 5.0, 132.45],
+  ["M9", 5.0, 168.33],
+  ["M9", 5.0, 172.53],
+  ["M9", 5.0, 176.73],
+  ["M9", 5.0, 216.93],
+  ["M9", 5.0, 221.13],
+  ["M9", 5.0, 225.33],
+  ["M9", 5.0, 261.21],
+  ["M9", 5.0, 265.41],
+  ["M9", 5.0, 269.61],
+  ["M9", 5.0, 309.81],
+  ["M9", 5.0, 314.01],
+  ["M9", 5.0, 318.21],
+  ["M9", 5.0, 354.09],
+  ["M9", 5.0, 358.29],
+  ["M9", 5.0, 362.49],
+  ["M9", 26.6, 31.17],
+  ["M9", 26.6, 35.37],
+  ["M9", 26.6, 39.57],
+  ["M9", 26.6, 75.45],
+  ["M9", 26.6, 79.65],
+  ["M9", 26.6, 83.85],
+  ["M9", 26.6, 124.05],
+  ["M9", 26.6, 128.25],
+  ["M9", 26.6, 132.45],
+  ["M9", 26.6, 168.33],
+  ["M9", 26.6, 172.53],
+  ["M9", 26.6, 176.73],
+  ["M9", 26.6, 216.93],
+  ["M9", 26.6, 221.13],
+  ["M9", 26.6, 225.33],
+  ["M9", 26.6, 261.21],
+  ["M9", 26.6, 265.41],
+  ["M9", 26.6, 269.61],
+  ["M9", 26.6, 309.81],
+  ["M9", 26.6, 314.01],
+  ["M9", 26.6, 318.21],
+  ["M9", 26.6, 354.09],
+  ["M9", 26.6, 358.29],
+  ["M9", 26.6, 362.49],
+  ["M9", 48.2, 31.17],
+  ["M9", 48.2, 35.37],
+  ["M9", 48.2, 39.57],
+  ["M9", 48.2, 75.45],
+  ["M9", 48.2, 79.65],
+  ["M9", 48.2, 83.85],
+  ["M9", 48.2, 124.05],
+  ["M9", 48.2, 128.25],
+  ["M9", 48.2, 132.45],
+  ["M9", 48.2, 168.33],
+  ["M9", 48.2, 172.53],
+  ["M9", 48.2, 176.73],
+  ["M9", 48.2, 216.93],
+  ["M9", 48.2, 221.13],
+  ["M9", 48.2, 225.33],
+  ["M9", 48.2, 261.21],
+  ["M9", 48.2, 265.41],
+  ["M9", 48.2, 269.61],
+  ["M9", 48.2, 309.81],
+  ["M9", 48.2, 314.01],
+  ["M9", 48.2, 318.21],
+  ["M9", 48.2, 354.09],
+  ["M9", 48.2, 358.29],
+  ["M9", 48.2, 362.49],
+  ["M9", 69.8, 31.17],
+  ["M9", 69.8, 35.37],
+  ["M9", 69.8, 39.57],
+  ["M9", 69.8, 75.45],
+  ["M9", 69.8, 79.65],
+  ["M9", 69.8, 83.85],
+  ["M9", 69.8, 124.05],
+  ["M9", 69.8, 128.25],
+  ["M9", 69.8, 132.45],
+  ["M9", 69.8, 168.33],
+  ["M9", 69.8, 172.53],
+  ["M9", 69.8, 176.73],
+  ["M9", 69.8, 216.93],
+  ["M9", 69.8, 221.13],
+  ["M9", 69.8, 225.33],
+  ["M9", 69.8, 261.21],
+  ["M9", 69.8, 265.41],
+  ["M9", 69.8, 269.61],
+  ["M9", 69.8, 309.81],
+  ["M9", 69.8, 314.01],
+  ["M9", 69.8, 318.21],
+  ["M9", 69.8, 354.09],
+  ["M9", 69.8, 358.29],
+  ["M9", 69.8, 362.49],
+  ["M9", 91.4, 31.17],
+  ["M9", 91.4, 35.37],
+  ["M9", 91.4, 39.57],
+  ["M9", 91.4, 75.45],
+  ["M9", 91.4, 79.65],
+  ["M9", 91.4, 83.85],
+  ["M9", 91.4, 124.05],
+  ["M9", 91.4, 128.25],
+  ["M9", 91.4, 132.45],
+  ["M9", 91.4, 168.33],
+  ["M9", 91.4, 172.53],
+  ["M9", 91.4, 176.73],
+  ["M9", 91.4, 216.93],
+  ["M9", 91.4, 221.13],
+  ["M9", 91.4, 225.33],
+  ["M9", 91.4, 261.21],
+  ["M9", 91.4, 265.41],
+  ["M9", 91.4, 269.61],
+  ["M9", 91.4, 309.81],
+  ["M9", 91.4, 314.01],
+  ["M9", 91.4, 318.21],
+  ["M9", 91.4, 354.09],
+  ["M9", 91.4, 358.29],
+  ["M9", 91.4, 362.49],
+  ["M9", 113.0, 31.17],
+  ["M9", 113.0, 35.37],
+  ["M9", 113.0, 39.57],
+  ["M9", 113.0, 75.45],
+  ["M9", 113.0, 79.65],
+  ["M9", 113.0, 83.85],
+  ["M9", 113.0, 124.05],
+  ["M9", 113.0, 128.25],
+  ["M9", 113.0, 132.45],
+  ["M9", 113.0, 168.33],
+  ["M9", 113.0, 172.53],
+  ["M9", 113.0, 176.73],
+  ["M9", 113.0, 216.93],
+  ["M9", 113.0, 221.13],
+  ["M9", 113.0, 225.33],
+  ["M9", 113.0, 261.21],
+  ["M9", 113.0, 265.41],
+  ["M9", 113.0, 269.61],
+  ["M9", 113.0, 309.81],
+  ["M9", 113.0, 314.01],
+  ["M9", 113.0, 318.21],
+  ["M9", 113.0, 354.09],
+  ["M9", 113.0, 358.29],
+  ["M9", 113.0, 362.49],
+  ["M9", 134.6, 31.17],
+  ["M9", 134.6, 35.37],
+  ["M9", 134.6, 39.57],
+  ["M9", 134.6, 75.45],
+  ["M9", 134.6, 79.65],
+  ["M9", 134.6, 83.85],
+  ["M9", 134.6, 124.05],
+  ["M9", 134.6, 128.25],
+  ["M9", 134.6, 132.45],
+  ["M9", 134.6, 168.33],
+  ["M9", 134.6, 172.53],
+  ["M9", 134.6, 176.73],
+  ["M9", 134.6, 216.93],
+  ["M9", 134.6, 221.13],
+  ["M9", 134.6, 225.33],
+  ["M9", 134.6, 261.21],
+  ["M9", 134.6, 265.41],
+  ["M9", 134.6, 269.61],
+  ["M9", 134.6, 309.81],
+  ["M9", 134.6, 314.01],
+  ["M9", 134.6, 318.21],
+  ["M9", 134.6, 354.09],
+  ["M9", 134.6, 358.29],
+  ["M9", 134.6, 362.49],
+  ["M9", 156.2, 31.17],
+  ["M9", 156.2, 35.37],
+  ["M9", 156.2, 39.57],
+  ["M9", 156.2, 75.45],
+  ["M9", 156.2, 79.65],
+  ["M9", 156.2, 83.85],
+  ["M9", 156.2, 124.05],
+  ["M9", 156.2, 128.25],
+  ["M9", 156.2, 132.45],
+  ["M9", 156.2, 168.33],
+  ["M9", 156.2, 172.53],
+  ["M9", 156.2, 176.73],
+  ["M9", 156.2, 216.93],
+  ["M9", 156.2, 221.13],
+  ["M9", 156.2, 225.33],
+  ["M9", 156.2, 261.21],
+  ["M9", 156.2, 265.41],
+  ["M9", 156.2, 269.61],
+  ["M9", 156.2, 309.81],
+  ["M9", 156.2, 314.01],
+  ["M9", 156.2, 318.21],
+  ["M9", 156.2, 354.09],
+  ["M9", 156.2, 358.29],
+  ["M9", 156.2, 362.49],
+  ["M9", 177.8, 31.17],
+  ["M9", 177.8, 35.37],
+  ["M9", 177.8, 39.57],
+  ["M9", 177.8, 75.45],
+  ["M9", 177.8, 79.65],
+  ["M9", 177.8, 83.85],
+  ["M9", 177.8, 124.05],
+  ["M9", 177.8, 128.25],
+  ["M9", 177.8, 132.45],
+  ["M9", 177.8, 168.33],
+  ["M9", 177.8, 172.53],
+  ["M9", 177.8, 176.73],
+  ["M9", 177.8, 216.93],
+  ["M9", 177.8, 221.13],
+  ["M9", 177.8, 225.33],
+  ["M9", 177.8, 261.21],
+  ["M9", 177.8, 265.41],
+  ["M9", 177.8, 269.61],
+  ["M9", 177.8, 309.81],
+  ["M9", 177.8, 314.01],
+  ["M9", 177.8, 318.21],
+  ["M9", 177.8, 354.09],
+  ["M9", 177.8, 358.29],
+  ["M9", 177.8, 362.49],
+  ["M9", 199.4, 31.17],
+  ["M9", 199.4, 35.37],
+  ["M9", 199.4, 39.57],
+  ["M9", 199.4, 75.45],
+  ["M9", 199.4, 79.65],
+  ["M9", 199.4, 83.85],
+  ["M9", 199.4, 124.05],
+  ["M9", 199.4, 128.25],
+  ["M9", 199.4, 132.45],
+  ["M9", 199.4, 168.33],
+  ["M9", 199.4, 172.53],
+  ["M9", 199.4, 176.73],
+  ["M9", 199.4, 216.93],
+  ["M9", 199.4, 221.13],
+  ["M9", 199.4, 225.33],
+  ["M9", 199.4, 261.21],
+  ["M9", 199.4, 265.41],
+  ["M9", 199.4, 269.61],
+  ["M9", 199.4, 309.81],
+  ["M9", 199.4, 314.01],
+  ["M9", 199.4, 318.21],
+  ["M9", 199.4, 354.09],
+  ["M9", 199.4, 358.29],
+  ["M9", 199.4, 362.49],
+  ["M9", 221.0, 31.17],
+  ["M9", 221.0, 35.37],
+  ["M9", 221.0, 39.57],
+  ["M9", 221.0, 75.45],
+  ["M9", 221.0, 79.65],
+  ["M9", 221.0, 83.85],
+  ["M9", 221.0, 124.05],
+  ["M9", 221.0, 128.25],
+  ["M9", 221.0, 132.45],
+  ["M9", 221.0, 168.33],
+  ["M9", 221.0, 172.53],
+  ["M9", 221.0, 176.73],
+  ["M9", 221.0, 216.93],
+  ["M9", 221.0, 221.13],
+  ["M9", 221.0, 225.33],
+  ["M9", 221.0, 261.21],
+  ["M9", 221.0, 265.41],
+  ["M9", 221.0, 269.61],
+  ["M9", 221.0, 309.81],
+  ["M9", 221.0, 314.01],
+  ["M9", 221.0, 318.21],
+  ["M9", 221.0, 354.09],
+  ["M9", 221.0, 358.29],
+  ["M9", 221.0, 362.49],
+  ["M9", 242.6, 31.17],
+  ["M9", 242.6, 35.37],
+  ["M9", 242.6, 39.57],
+  ["M9", 242.6, 75.45],
+  ["M9", 242.6, 79.65],
+  ["M9", 242.6, 83.85],
+  ["M9", 242.6, 124.05],
+  ["M9", 242.6, 128.25],
+  ["M9", 242.6, 132.45],
+  ["M9", 242.6, 168.33],
+  ["M9", 242.6, 172.53],
+  ["M9", 242.6, 176.73],
+  ["M9", 242.6, 216.93],
+  ["M9", 242.6, 221.13],
+  ["M9", 242.6, 225.33],
+  ["M9", 242.6, 261.21],
+  ["M9", 242.6, 265.41],
+  ["M9", 242.6, 269.61],
+  ["M9", 242.6, 309.81],
+  ["M9", 242.6, 314.01],
+  ["M9", 242.6, 318.21],
+  ["M9", 242.6, 354.09],
+  ["M9", 242.6, 358.29],
+  ["M9", 242.6, 362.49],
+  ["M9", 264.2, 31.17],
+  ["M9", 264.2, 35.37],
+  ["M9", 264.2, 39.57],
+  ["M9", 264.2, 75.45],
+  ["M9", 264.2, 79.65],
+  ["M9", 264.2, 83.85],
+  ["M9", 264.2, 124.05],
+  ["M9", 264.2, 128.25],
+  ["M9", 264.2, 132.45],
+  ["M9", 264.2, 168.33],
+  ["M9", 264.2, 172.53],
+  ["M9", 264.2, 176.73],
+  ["M9", 264.2, 216.93],
+  ["M9", 264.2, 221.13],
+  ["M9", 264.2, 225.33],
+  ["M9", 264.2, 261.21],
+  ["M9", 264.2, 265.41],
+  ["M9", 264.2, 269.61],
+  ["M9", 264.2, 309.81],
+  ["M9", 264.2, 314.01],
+  ["M9", 264.2, 318.21],
+  ["M9", 264.2, 354.09],
+  ["M9", 264.2, 358.29],
+  ["M9", 264.2, 362.49],
+  ["M9", 285.8, 31.17],
+  ["M9", 285.8, 35.37],
+  ["M9", 285.8, 39.57],
+  ["M9", 285.8, 75.45],
+  ["M9", 285.8, 79.65],
+  ["M9", 285.8, 83.85],
+  ["M9", 285.8, 124.05],
+  ["M9", 285.8, 128.25],
+  ["M9", 285.8, 132.45],
+  ["M9", 285.8, 168.33],
+  ["M9", 285.8, 172.53],
+  ["M9", 285.8, 176.73],
+  ["M9", 285.8, 216.93],
+  ["M9", 285.8, 221.13],
+  ["M9", 285.8, 225.33],
+  ["M9", 285.8, 261.21],
+  ["M9", 285.8, 265.41],
+  ["M9", 285.8, 269.61],
+  ["M9", 285.8, 309.81],
+  ["M9", 285.8, 314.01],
+  ["M9", 285.8, 318.21],
+  ["M9", 285.8, 354.09],
+  ["M9", 285.8, 358.29],
+  ["M9", 285.8, 362.49],
+  ["M9", 307.4, 31.17],
+  ["M9", 307.4, 35.37],
+  ["M9", 307.4, 39.57],
+  ["M9", 307.4, 75.45],
+  ["M9", 307.4, 79.65],
+  ["M9", 307.4, 83.85],
+  ["M9", 307.4, 124.05],
+  ["M9", 307.4, 128.25],
+  ["M9", 307.4, 132.45],
+  ["M9", 307.4, 168.33],
+  ["M9", 307.4, 172.53],
+  ["M9", 307.4, 176.73],
+  ["M9", 307.4, 216.93],
+  ["M9", 307.4, 221.13],
+  ["M9", 307.4, 225.33],
+  ["M9", 307.4, 261.21],
+  ["M9", 307.4, 265.41],
+  ["M9", 307.4, 269.61],
+  ["M9", 307.4, 309.81],
+  ["M9", 307.4, 314.01],
+  ["M9", 307.4, 318.21],
+  ["M9", 307.4, 354.09],
+  ["M9", 307.4, 358.29],
+  ["M9", 307.4, 362.49],
+  ["M9", 329.0, 31.17],
+  ["M9", 329.0, 35.37],
+  ["M9", 329.0, 39.57],
+  ["M9", 329.0, 75.45],
+  ["M9", 329.0, 79.65],
+  ["M9", 329.0, 83.85],
+  ["M9", 329.0, 124.05],
+  ["M9", 329.0, 128.25],
+  ["M9", 329.0, 132.45],
+  ["M9", 329.0, 168.33],
+  ["M9", 329.0, 172.53],
+  ["M9", 329.0, 176.73],
+  ["M9", 329.0, 216.93],
+  ["M9", 329.0, 221.13],
+  ["M9", 329.0, 225.33],
+  ["M9", 329.0, 261.21],
+  ["M9", 329.0, 265.41],
+  ["M9", 329.0, 269.61],
+  ["M9", 329.0, 309.81],
+  ["M9", 329.0, 314.01],
+  ["M9", 329.0, 318.21],
+  ["M9", 329.0, 354.09],
+  ["M9", 329.0, 358.29],
+  ["M9", 329.0, 362.49],
+  ["M9", 350.6, 31.17],
+  ["M9", 350.6, 35.37],
+  ["M9", 350.6, 39.57],
+  ["M9", 350.6, 75.45],
+  ["M9", 350.6, 79.65],
+  ["M9", 350.6, 83.85],
+  ["M9", 350.6, 124.05],
+  ["M9", 350.6, 128.25],
+  ["M9", 350.6, 132.45],
+  ["M9", 350.6, 168.33],
+  ["M9", 350.6, 172.53],
+  ["M9", 350.6, 176.73],
+  ["M9", 350.6, 216.93],
+  ["M9", 350.6, 221.13],
+  ["M9", 350.6, 225.33],
+  ["M9", 350.6, 261.21],
+  ["M9", 350.6, 265.41],
+  ["M9", 350.6, 269.61],
+  ["M9", 350.6, 309.81],
+  ["M9", 350.6, 314.01],
+  ["M9", 350.6, 318.21],
+  ["M9", 350.6, 354.09],
+  ["M9", 350.6, 358.29],
+  ["M9", 350.6, 362.49],
 ]
