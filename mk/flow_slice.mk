@@ -189,3 +189,9 @@ slice-ci: slice-place
 	  openroad -no_init -threads $(SLICE_THREADS) -exit flow/slice/ci.tcl || status=1; \
 	done; \
 	exit $$status
+
+# The swap stage's wire count must see a net of the routed slice without its wire.
+.PHONY: slice-swap-fails
+slice-swap-fails:
+	cd $(ROOT) && DAMAGE_IN=$(SLICE_WORK)/5_route.odb \
+	  openroad -no_init -threads $(SLICE_THREADS) -exit tests/cases/slice_swap_wires_damage.tcl
