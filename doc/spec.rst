@@ -451,7 +451,7 @@ Main sizes:
        destination station) against about 1,860 usable vertical tracks on M3, M5
        and M7 in 40 um, which overflowed
    * - die
-     - 354.672 x 362.88 um
+     - 364.176 x 371.52 um
      - two slice columns, the spine, four slice rows and their channels
    * - control loop
      - 5 edges

@@ -15,15 +15,15 @@ vlsu,timed_endpoints,23047
 vlsu,wire_length_um,952741
 vlsu_slice,bench_load_latency,9
 vlsu_slice,bench_stream_cycles,64
-vlsu_slice,cell_area_um2,3058.23
-vlsu_slice,core_area_um2,11608.9
-vlsu_slice,die_area_um2,12093.2
+vlsu_slice,cell_area_um2,3023.56
+vlsu_slice,core_area_um2,12317.2
+vlsu_slice,die_area_um2,12816.4
 vlsu_slice,excepted_endpoints,0
 vlsu_slice,exceptions,1
-vlsu_slice,hold_slack_ns,0.002756
+vlsu_slice,hold_slack_ns,0.003392
 vlsu_slice,period_ns,0.8138
-vlsu_slice,power_mw,33.0843
-vlsu_slice,setup_slack_ns,0.025934
-vlsu_slice,synth_cells,13192
-vlsu_slice,timed_endpoints,25423
-vlsu_slice,wire_length_um,165264
+vlsu_slice,power_mw,33.0137
+vlsu_slice,setup_slack_ns,0.008379
+vlsu_slice,synth_cells,12967
+vlsu_slice,timed_endpoints,25213
+vlsu_slice,wire_length_um,163410

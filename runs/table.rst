@@ -216,6 +216,61 @@ the runs give the cause of each change and its effect.
      - 15,857
      - 3,058.2
      - 55.6%
+   * - slice
+     - third
+     - placed
+     - 66.1 / 267.6
+     - 0
+     - 11.5 / -0.2
+     - not recorded
+     - legal
+     - 13,184
+     - 2,666.6
+     - not recorded
+   * - slice
+     - third
+     - clock tree
+     - 5.0 / 185.0
+     - 0
+     - 4.6 / 4.0
+     - not routed
+     - legal
+     - not recorded
+     - not recorded
+     - not recorded
+   * - slice
+     - third
+     - global route, repaired
+     - 5.5 / 187.3
+     - 0
+     - 10.5 / 7.2
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - slice
+     - third
+     - routed, final stage
+     - -22.0 / 182.4
+     - -22.0
+     - 11.3 / -0.9
+     -
+     - 0 router
+     - 15,649
+     - 3,023.6
+     - 52.0%
+   * - slice
+     - third
+     - swap stage
+     - 7.4 / 182.4
+     - 0
+     - 12.3 / 3.4
+     -
+     - 0 router
+     - 15,649
+     - 3,023.6
+     - 52.0%
    * - top
      - 1
      - placed
@@ -492,14 +547,17 @@ used stand-in views of the slice, run 3 its placed views with two stand-in scan 
 off with the views and GDS of the slice's second run, whose abstract is the same.
 
 The slice's first run is the routed run on the placement of run 8. Trials 1 to 3 carried
-the sign-off fixes, and the second run, which is the one signed off, reused the synthesis
-and placement of trial 1 and the clock tree of trial 3. Each run is described in one of
+the sign-off fixes, and the second run reused the synthesis and placement of trial 1 and
+the clock tree of trial 3. The third run carries the last RTL changes, the outline for
+52% and the rebudget; its rows are those of its third route try. Each run is described in one of
 these records:
 
 - Placed runs of the slice (runs 1 to 8)
 - The slice's first routed run (the first run, its slew repair trials and its register
   names)
 - Sign-off fixes and the slice's second run (trials 1 to 3 and the second run)
+- The slice's third run, at 52% (its outline, its route stage's three tries and the swap
+  stage)
 - Placed runs of the top (runs 1 to 5)
 - Routed runs of the top (runs 6 to 10)
 - Sign-off runs of the top (runs 8, 9 and 10)
