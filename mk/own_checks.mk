@@ -45,17 +45,21 @@ flat_run = mkdir -p $(FLAT_OUT)/$(1)_$(2) && cd $(ROOT) && /usr/bin/time -f "%e 
   target-slvt target-latency target-clock own-checks own-checks-fails
 
 # FLAT TIMING
-# Every session runs; the target fails if one of them failed.
+# The four sessions run side by side; every one runs, and the target fails if one of them
+# failed.
 flat-timing:
-	@status=0; \
+	@status=0; pids=""; \
 	for run in "func SS" "func FF" "shift SS" "shift FF"; do \
 	  set -- $$run; \
 	  sdc=$(FLAT_SDC_func); [ $$1 = func ] || sdc=$(FLAT_SDC_shift); \
 	  top=$(FLAT_TOP_SPEF_SS); slice=$(FLAT_SLICE_SPEF_SS); \
 	  [ $$2 = SS ] || { top=$(FLAT_TOP_SPEF_FF); slice=$(FLAT_SLICE_SPEF_FF); }; \
-	  $(call flat_run,$$1,$$2,$$sdc,$$top,$$slice) || status=1; \
-	  grep -a -E "^(PASS|FAIL|FLAT|port group)|^  " $(FLAT_OUT)/$$1_$$2/log.txt | sed "s/^/$$1 $$2: /"; \
-	  echo "$$1 $$2: $$(tail -1 $(FLAT_OUT)/$$1_$$2/time.txt 2>/dev/null)"; \
+	  ( $(call flat_run,$$1,$$2,$$sdc,$$top,$$slice) ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in func_SS func_FF shift_SS shift_FF; do \
+	  grep -a -E "^(PASS|FAIL|FLAT|port group)|^  " $(FLAT_OUT)/$$run/log.txt | sed "s/^/$$run: /"; \
+	  echo "$$run: $$(tail -1 $(FLAT_OUT)/$$run/time.txt 2>/dev/null)"; \
 	done; \
 	exit $$status
 
@@ -148,6 +152,8 @@ own-checks-fails:
 	  $(OWN_OPENROAD) tests/cases/target_damage.tcl > $(OWN_DAMAGE)/log/damage_utilization.log 2>&1
 	cd $(ROOT) && DAMAGE_KIND=channels DAMAGE_IN=$(TARGET_TOP_ODB) DAMAGE_OUT=$(OWN_DAMAGE)/channels.odb \
 	  $(OWN_OPENROAD) tests/cases/target_damage.tcl > $(OWN_DAMAGE)/log/damage_channels.log 2>&1
+	cd $(ROOT) && tests/cases/flat_risks_damage.sh $(OWN_FAST_SDC) $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) \
+	  $(FLAT_TOP_SPEF_FF) $(FLAT_SLICE_SPEF_FF) $(FLAT_MACRO_LIB) $(OWN_DAMAGE)/risks
 	$(call expect_fail,flat_missing_file,\
 	  $(call flat_damage_run,$(OWN_FAST_SDC),$(FLAT_TOP_NETLIST),$(OWN_DAMAGE)/missing.v,$(FLAT_TOP_SPEF_FF),missing),\
 	  ^FAIL inputs: .*missing.v is missing)

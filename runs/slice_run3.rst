@@ -90,6 +90,24 @@ slice-swap-fails`` shows the count failing on a copy with one net's wire taken o
     fast: setup 182.4 tns 0.0 hold 3.4
     swap: 4 cells to another flavour, 2 of them launching flops for hold; 15728 nets routed
 
+Sign-off
+--------
+
+``signoff run signoff/vlsu_slice.toml --record -j 4`` took 23 minutes beside the top's
+build and ended SIGNOFF FAIL with 27 checks passed and one failed::
+
+    FAIL  clocks       8 of 10 items passed, 683 s
+            fail slew/func/TT: 75.559 ps (at most 60), u_port.st_data_in[20]$_DFF_P_/CLK; 36 of 4791 pins over
+
+Setup is +8.4 / +122.7 / +182.4 ps at SS / TT / FF and hold +13.2 / +9.7 / +3.4 ps, in
+both modes; drop 0.27%, power 33.0 mW, 0 router and 0 deck markers, and the die goal
+(12,816 um2, at most 13,000) passes. The 36 pins are lane data registers on leaf
+``clkbuf_7_2_0_clk_regs``, whose 13 sinks spread 52 um west of it to the lane edge. The
+clock tree stage's far-register move had sent registers to the nearest leaf with room,
+and here the nearest was still that far. The fix splits a leaf whose sinks lie over 40 um
+from it: the far sinks get a copy of the leaf, fed from its input and placed at their
+centre (flow/slice/cts.tcl).
+
 Not checked
 -----------
 

@@ -436,5 +436,10 @@ if {$mode eq "func"} {
   puts "port slacks: [dict size $buses] buses of eight slices written"
 }
 
+# MISSION RISKS
+if {$mode eq "func"} {
+  source scripts/flat_risks.tcl
+}
+
 close $summary
 finish
