@@ -163,6 +163,53 @@ foreach iterm $clock_pins {
     [$driver getName] [expr {double($distance) / $micron}] [$leaf getName] [expr {double($near) / $micron}]]
 }
 
+# FAR SINKS OF A LEAF
+# Where the leaves near the lane registers are full, the moves above still leave
+# registers up to 55 um from their leaf, and in the third run 36 clock pins reached
+# 75.6 ps of slew at TT against 60. Such sinks get a copy of their leaf, fed from the
+# leaf's own input and placed at their centre, so that they keep the leaf's depth.
+set split 0
+dict for {name leaf} $leaves {
+  if {![dict exists $leaf_depth $name]} {
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set far {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set copy [odb::dbInst_create $block [$leaf getMaster] ${name}_far]
+  set net [odb::dbNet_create $block ${name}_far]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  incr split
+  utl::report "[llength $far] far sinks of $name moved to ${name}_far"
+}
+utl::report "$split leaves split for far sinks"
+
 # SRAM CLOCK TAPS
 # Each SRAM gets a buffer of its own, placed at a buffer of the ungated tree and fed from
 # its output, so that the tree sees one small input rather than the long wire to the

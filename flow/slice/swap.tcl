@@ -36,24 +36,33 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5
 
+# A swap frees the timer's paths, so the launching flops are read out before any swap.
 set slower {SL L L R}
-set hold_swaps 0
+set starts {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
     -slack_max 3.0] {
   set start [get_cells -quiet -of_objects [get_property $path startpoint]]
-  if {![llength $start]} continue
+  if {[llength $start]} {
+    lappend starts [get_full_name $start]
+  }
+}
+set hold_swaps 0
+foreach name [lsort -unique $starts] {
+  set start [get_cells $name]
   if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $start ref_name] -> stem flavour]} continue
   set target ${stem}[dict get $slower $flavour]
   set setup [get_property [get_pins -of_objects $start -filter "direction == output"] slack_max]
   if {![string is double -strict $setup] || $setup < 30.0} continue
-  replace_cell [get_full_name $start] $target
+  utl::report [format "hold swap: %s %s to %s, setup slack %.1f ps" $name [get_property $start ref_name] $target $setup]
+  replace_cell $name $target
   incr hold_swaps
 }
-corner_slacks
 
 # WRITE
 # The swaps go into a copy of the routed database outside this session, where a swap
-# keeps every wire.
+# keeps every wire. This session's timing after the swaps is not reported: the nets of the
+# swapped cells lose their parasitics here (one path read -1044 ps), and the final stage
+# times the copy on its own extraction.
 proc routed_nets {block} {
   set count 0
   foreach net [$block getNets] {
