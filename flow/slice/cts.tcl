@@ -167,7 +167,9 @@ foreach iterm $clock_pins {
 # Where the leaves near the lane registers are full, the moves above still leave
 # registers up to 55 um from their leaf, and in the third run 36 clock pins reached
 # 75.6 ps of slew at TT against 60. Such sinks get a copy of their leaf, fed from the
-# leaf's own input and placed at their centre, so that they keep the leaf's depth.
+# leaf's own input and placed at their centre, so that they keep the leaf's depth. The
+# net takes a name of its own, since SPEF maps a net and an instance of one name to one
+# index, and sign-off then found the net without parasitics.
 set split 0
 dict for {name leaf} $leaves {
   if {![dict exists $leaf_depth $name]} {
@@ -195,7 +197,7 @@ dict for {name leaf} $leaves {
     set sum_y [expr {$sum_y + $y}]
   }
   set copy [odb::dbInst_create $block [$leaf getMaster] ${name}_far]
-  set net [odb::dbNet_create $block ${name}_far]
+  set net [odb::dbNet_create $block ${name}_far_clock]
   $net setSigType CLOCK
   [$copy findITerm A] connect [[$leaf findITerm A] getNet]
   [$copy findITerm Y] connect $net
