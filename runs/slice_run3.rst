@@ -108,6 +108,14 @@ and here the nearest was still that far. The fix splits a leaf whose sinks lie o
 from it: the far sinks get a copy of the leaf, fed from its input and placed at their
 centre (flow/slice/cts.tcl).
 
+A build of the fix from the third run's placement split 8 leaves. Its first sign-off
+found the 8 new nets without parasitics, since the net and its buffer shared one name
+and SPEF maps both to one index; the net now takes a name of its own. A first swap stage
+on that build crashed when a swap freed the timer's paths in its hold loop, and now
+reads the launching flops out before it swaps. The build's final stage then read setup
++7.1 ps at SS and hold +0.6 / +3.9 ps at SS / FF, after 4 hold swaps. Its sign-off, and
+so its clock slew, was not run in this pass.
+
 Not checked
 -----------
 

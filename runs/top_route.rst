@@ -433,6 +433,48 @@ of run 10:
 
 .. image:: top_route.png
 
+Run 11: the slice at 52%
+------------------------
+
+Run 11 is run 10's flow on the views of the slice's third run (144.72 x 88.56 um), with
+the top's stages before routing on 8 threads and the routes on 14. The die follows the
+slice to 364.176 x 371.52 um, with 132 pads a net (``make top-power-sources`` rewrote
+the sign-off feed points). The figures are the flow's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS / FF (ps)
+     - hold SS / FF (ps)
+     - cells
+   * - placed
+     - +14.2 / +208.7
+     - +23.3 / +6.6
+     - 20,912
+   * - clock tree
+     - +0.8 / +182.9
+     - +21.7 / +5.0
+     - 21,896
+   * - global route, repaired, no overflow
+     - +10.5 / +185.0
+     - +31.1 / +12.1
+     - 22,153
+   * - routed, before the swaps
+     - -19.7 / +186.5
+     - +28.1 / +0.4
+     -
+   * - after 26 swaps (1 for slew), final stage
+     - +6.8 / +186.5
+     - +28.1 / +0.4
+     - 114,769 with fill
+
+The detailed route took 1 h 28 min on 14 threads, beside the slice's own route, with no
+marker after five passes (11,156, 1,683, 1,183, 68 and 0). The GDS holds 224 cells. The
+run was not signed off: its slice fails clock slew, and the top is to be built again on
+the fixed slice. Hold at FF came to +0.4 ps in the flow's own timing, against +5.2 ps in
+run 10.
+
 Not checked
 -----------
 

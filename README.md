@@ -2,83 +2,108 @@
 
 `vlsu` is the eight-port strided vector memory of a baseband vector DSP, in ASAP7 at
 1.2288 GHz (813.8 ps). It holds 64 KB as 8192 elements of 64 bits in 32
-`fakeram_256x64` macros, and serves eight vector lanes with one 64-bit element each per
+`fakeram_256x64` macros and serves eight vector lanes with one 64-bit element each per
 cycle. A 512-element stream whose stride is an odd multiple of 1, 2, 4, 8, 16 or 32
 issues in 64 cycles with no bank conflict, from any base; other strides run in order
 through per-section arbitration. The block is built as eight hardened lane slices
 (`vlsu_slice`, a port and a memory section each) placed as four mirrored pairs around a
 spine of stations, crossbars and a front end.
 
-![routed slice](runs/slice_route.png)
+![routed top, run 10](runs/top_route.png)
 
-The routed slice of its first run, routing metals only (above); the placed top is in runs/top_place.png and the routed top of run 10 in runs/top_route.png.
+The routed top of run 10, the last top to pass sign-off (routing metals only).
 
-Both levels pass sign-off. The slice (its second run, runs/slice_fixes.rst) ends
-`signoff run signoff/vlsu_slice.toml` with SIGNOFF PASS, 27 checks passed, and the top
-(run 10, runs/top_route.rst and runs/top_signoff.rst) ends `signoff run
-signoff/vlsu.toml` with SIGNOFF PASS, 29 checks passed, in both modes and at the three
-corners, and signoff/pending is empty. The project's own checks pass but one: the slice's
-utilization is 55.6% against the plan's 52%. The top's layout was routed on the previous
-slice's timing views and signed off with the new ones (same abstract), so `make top-gds`
-builds the top again (see Open items). The RTL is frozen (the specification, section RTL
-freeze).
+## Status
+
+The last state that passed sign-off at both levels is top run 10 with the slice's second
+run (commit 72193c5): SIGNOFF PASS at both levels, 29 and 27 checks. Since then the
+design has changed, and the present commit is not signed off:
+
+- The RTL lost the store queue's unused marks and the port's repeat of the store limit
+  clamp (the specification, section RTL freeze).
+- The slice was rebuilt for 52% utilization (the third run): 52.0% and its die within the
+  goal, but its sign-off fails on clock slew at TT (75.6 ps against 60 at 36 lane data
+  registers). The clock tree now splits a leaf with far sinks; a build of that fix from
+  the third run's placement reached +7.1 ps setup at SS and +0.6 / +3.9 ps hold in its
+  final stage, and was not signed off (runs/slice_run3.rst).
+- The port budgets were moved once, from flat timing of run 10 (doc/budgets.rst).
+- The top was rebuilt on the third run's views (run 11, runs/top_route.rst): 0 router
+  markers, setup +6.8 ps SS and hold +0.4 ps FF in the flow's own timing after 26
+  swaps; not signed off.
+
+`make signoff` from a clean checkout, on one commit, has not yet been run; it is the
+next step, and the release waits for it.
 
 ## Targets and results
 
-| target | limit | measured | from |
+Each figure names its run and the commit that built it. Slice run 3 is the third run at
+d21e2fd; top run 10 and the slice's second run are at 72193c5.
+
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| slice timing at 813.8 ps, routed and extracted (5% OCV, 25 ps uncertainty) | no negative slack | setup +25.9 ps SS, +250.2 ps FF; hold +13.4 / +9.9 / +2.8 ps SS / TT / FF, the same in shift mode; 0 router and 0 deck markers | `signoff run signoff/vlsu_slice.toml` on the slice's second run, runs/slice_fixes.rst |
-| slice electrical | Liberty's 320 ps slew | no pin over, worst 289.6 ps at SS | same run |
-| slice clock | | insertion 291.0 ps SS, skew 33.7 ps, port skew 20.8 ps, slew 31.4 ps | same run |
-| slice static IR drop | 0.5% | 0.25% (1.56 mV), power 33.08 mW at SS | same run |
-| top timing at global route, on the slice's routed views, layer RC fitted to run 9's extraction | no negative slack | setup +10.8 ps SS, +182.0 ps FF; hold +30.2 / +12.0 ps; no overflow after one congestion round | `make top-grt`, run 10, runs/top_route.rst |
-| top crossbar congestion at placement (global route, no congestion rounds) | | 8,340 overflow, from 168,045 in run 7 | scratch readings of run 8, runs/top_route.rst |
-| top detailed route | no marker | 0 markers after 7 passes (1 h 25 min, 12 threads); GDS of 224 cells | `make top-gds`, run 10, runs/top_route.rst |
-| top timing routed, the flow's own extraction (both corners in one session) | no negative slack | before the swap stage: setup -31.1 ps SS, +190.9 ps FF, hold +27.3 / +5.2 ps; after its 17 swaps: setup +5.7 ps SS | final stage of run 10, runs/top_route.rst |
-| top sign-off timing, both modes | no negative slack | func: setup +5.7 / +133.9 / +190.8 ps SS / TT / FF, hold +27.3 / +18.0 / +5.6 ps; shift: setup +1,107.9 ps SS, hold +27.3 / +14.1 / +5.6 ps | `signoff run signoff/vlsu.toml`, run 10, runs/top_signoff.rst |
-| top electrical | Liberty's 320 ps slew | no pin over (run 9: 19) | same run |
-| top clock | | latency 475.7 ps SS, skew 37.0 ps, port skew 26.3 ps, slew 23.1 ps | same run |
-| top static IR drop, 384 feed points a net | 2% | 1.72% (10.9 mV) on VDD, 1.66% on VSS (run 9: 3.84%); power 286.9 mW at SS | same run |
-| top layout checks | no marker | drc: 0 in the judged rules on 267 of 1,332 windows (148,733 markers in 16 rules that stock blocks break too, not judged); lvs: 7 of 7 | same run |
-| top netlist simulation from random starts | the bench passes on both netlists | 24 of 24 | same run |
-| conflict-free stream | 64 cycles | 64 (`bench_stream_cycles`) | `make bench-top`, run `test=workload` |
-| load latency to the lane's capture | at most 11 cycles | 9 (`bench_load_latency`) | `make bench-top`, run `test=workload` |
-| slice utilization (cells, taps and macros over the L-shaped core) | 52% | 51.9% placed (first run), 55.6% on the final slice of the second run | `make targets` |
-| SLVT share | at most 35% | slice 6.8%, top 22.0%, both levels 9.0% | `make targets`, run 10 and the slice's second run |
-| scan chains | about 1,000 flops at most | slice: 6 chains of 805 or 806; top: 4 chains of 870 or 871, reordered by clock leaf at both levels; all 52 shift clean through both final netlists | `make gatesim` on the slice's second run and run 10 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage`, and the slice's sign-off run |
-| four-state reset | no control output unknown after reset | none unknown, both final netlists (the slice's second run, top run 10) | `make gatesim` |
-| netlist simulation from random starts (slice) | the bench passes on both netlists | 24 of 24 runs | `signoff run signoff/vlsu_slice.toml` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants` |
-| slice cells | about 22,000 (estimate) | 13,192 at synthesis, 15,857 placed | sign-off run of the slice's second run |
-| top cells | about 17,000 (estimate) | 16,102 at synthesis, 20,971 placed, 22,346 at global route (run 10) | runs/top_synth.rst, runs/top_table.rst |
+| slice timing, routed and extracted (5% OCV, 25 ps uncertainty) | no negative slack | setup +8.4 / +122.7 / +182.4 ps SS / TT / FF; hold +13.2 / +9.7 / +3.4 ps; the same in shift mode | slice run 3, d21e2fd |
+| slice clock slew | 60 ps | 75.6 ps at TT, 36 of 4,791 pins over (fails) | slice run 3, d21e2fd |
+| slice utilization (cells, taps and macros over the L-shaped core) | 52 +/- 1% | 52.0% (`make targets`) | slice run 3, d21e2fd |
+| slice die | at most 13,000 um2 | 12,816 um2 (144.72 x 88.56 um) | slice run 3, d21e2fd |
+| slice static IR drop | 0.5% | 0.27%, power 33.0 mW at SS | slice run 3, d21e2fd |
+| slice layout checks | no marker | 0 router, 0 deck markers; lvs 7 of 7 | slice run 3, d21e2fd |
+| top timing, routed and extracted | no negative slack | setup +5.7 / +133.9 / +190.8 ps SS / TT / FF; hold +27.3 / +18.0 / +5.6 ps | top run 10, 72193c5 |
+| top clock | | latency 475.7 ps SS, skew 37.0 ps, port skew 26.3 ps, slew 23.1 ps | top run 10, 72193c5 |
+| top static IR drop | 2% | 1.72% VDD, 1.66% VSS; power 286.9 mW at SS | top run 10, 72193c5 |
+| top layout checks | no marker | drc 0 in the judged rules; lvs 7 of 7 | top run 10, 72193c5 |
+| flat timing of both levels, all eight placements | no negative slack | setup +5.7 ps SS; hold +5.6 ps FF; every slice port non-negative at SS and FF (doc/budget_ports.rst) | top run 10 with the slice's second run, 72193c5 |
+| channels between slices | at most 12 um | 7.34 um | top run 10, 72193c5 |
+| conflict-free stream | 64 cycles | 64 | `make bench-top` at this commit |
+| load latency to the lane's capture | at most 11 cycles | 9 | `make bench-top` at this commit |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` at c620ab7 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants` at c620ab7 |
+| SLVT share | at most 35% | slice 6.8%, top 22.0%, 9.0% in all | top run 10 with the slice's second run, 72193c5 |
+| scan chains | about 1,000 flops | slice 6 chains of 798 or 799; top 4 of 870 or 871 | slice run 3; top run 10 |
 | access order | conflict-free for x = 0..5 | 258,048 of 258,048 cases | `make model` |
-| flat timing across both levels (both final netlists, each slice's SPEF by its instance, SS and FF, sta) | no negative slack | func: setup +5.7 ps SS, +169.3 ps FF; hold +22.2 ps SS, +5.6 ps FF; shift: hold +22.2 / +5.6 ps; register clock arrival over both levels 475.7 (top) and 490.7 ps (slices) mean at SS, skew 63.0 ps | `make own-checks`, run 10 |
-| channels between slices | at most 12 um | widest 7.34 um of 18 gaps (spine 60.05 um) | `make targets`, run 10 |
+| CI | about 20 minutes | 13 min 26 s, on a machine busy with two routes | dry run of 0ee909d |
 
-The slice is well under the plan's estimate of 22,000 cells even at the largest queue
-depth the plan allows (24); nothing was added to reach a size.
+## Closed and open
 
-## Layout of the repository
+Closed since the last sign-off:
 
-| folder | contents |
-|---|---|
-| doc/ | specification, interface description, review table, budget table |
-| rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench (tb/models holds local simulation models of kit cells, for runs outside sign-off) |
-| model/ | Python reference model, access-order check, Murphi models |
-| constraints/ | SDC by level and mode (`func`, `shift`) |
-| flow/ | ORFS settings and the project's own Tcl stages, by level |
-| signoff/ | sign-off configurations and the specification's locked limits |
-| runs/ | run tables, run records, layout pictures |
-| scripts/, tests/cases/ | the floorplan and scan check, and the bad inputs that it is seen to fail on |
+- The two RTL changes that waited under the freeze, with bench, coverage and mutants on
+  the new RTL (runs/mutants.rst). The freeze stands with no change waiting.
+- The slice at 52.0% utilization, its outline derived from the measured growth from
+  synthesis to route (the specification, section Floorplan), and the cause of its hold
+  and repair buffers (runs/slice_hold_buffers.rst).
+- The rebudget, once, from flat timing of both routed levels in all eight placements at
+  SS and FF, with a generated per-port table (doc/budgets.rst, doc/budget_ports.rst).
+- Swap stages on the routed database at both levels; `make top-eco` left the repository.
+- Stage keys by content through the top: `make top-keys-check` shows a changed slice view
+  running the top again from the stage that reads it.
+- The hand-off views (`make views`), the mission-risk figures in flat timing
+  (runs/mission_risks.rst), one run table (runs/table.rst) and CI at about 13 minutes.
+
+Open:
+
+- The slice's third run fails clock slew at TT. The fix (the clock tree splits a leaf
+  with far sinks) is in the flow and was built once, but its sign-off was not run.
+- The top was built on the third run's views (run 11), not on the fixed slice's.
+- `make signoff` from a clean checkout on one commit, `signoff run --release` at both
+  levels, and release 1.0.
+- The budget table's columns after the rebudget, and the mission risks on the final run,
+  wait for that build; the present figures are run 10's.
+- The integration notes (doc/integration.rst) describe run 10 and the slice's second run.
+- The hold buffers' at-cause fixes (scan chains refilled by clock gate tree, slower
+  launching flops on scan hops) were measured but not built; they would recover about
+  60 um2 of the slice's 116 um2 of hold buffers.
+- Five mutants survive, each argued unobservable at the ports (runs/mutants.rst).
+- The spine is 60 um, not the plan's 40 um, because the crossbar's wires overflowed 40 um
+  (runs/top_place.rst).
+- The swap stages' own sessions lose the parasitics of swapped cells' nets, so their
+  timing after the swaps is read from the final stage's extraction instead.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off: only
-SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7
-platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with
-NumPy, and rumur (Debian package `rumur`).
+The project needs the machine's `signoff` command (the project's sign-off: only SIGNOFF
+PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform,
+OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's
+Python module (`$PYTHON_EXE`), Python 3 with NumPy, and rumur (Debian package `rumur`).
 
 ## Commands
 
@@ -86,77 +111,47 @@ The test command, which CI runs:
 
     make ci
 
-It runs the bench at both levels, the mutants and coverage (`signoff run --only
-lock,design,bench`, `--only mutants`, `--only coverage`), the model's sample, the slice's
-flow through placement with its constraint, placement, macro and supply checks and the
-floorplan and scan check (each also seen failing on a damaged copy), and `signoff run
---early` on the placed slice and the synthesized top.
+It runs, side by side, the bench at both levels, the mutants and coverage, the model's
+sample, the slice's flow through placement with its checks and their damage cases, and
+`signoff run --early` on the placed slice and the synthesized top.
 
-The whole sign-off:
+The whole sign-off from the committed files:
 
     make signoff
 
-It builds the slice to its GDS and views (`make slice-final`) and the top to its GDS
-(`make top-gds`), runs `signoff run` on the slice and then on the top, and then the
-project's own checks for what the command does not measure: flat timing across both
-levels in OpenSTA and the target scripts (`make own-checks`: utilization, channels,
-SLVT share, load latency, clock arrival across the levels) and the netlist simulations
-(`make gatesim`: a scan shift through every chain of both levels, and a four-state
-Icarus run from an all-unknown start in which no control output may stay unknown after
-reset). `make own-checks-fails` and `make gatesim-fails` show each of those checks
-failing on a damaged input.
+It builds the slice to its GDS and views (`make slice-final`), runs the slice's sign-off
+beside the top's build (`make top-gds`), checks the top's feed points against its
+floorplan (`make top-power-check`), runs the top's sign-off, then the project's own
+checks (`make own-checks`: flat timing of both levels with the mission risks, and the
+targets), the netlist simulations (`make gatesim`) and the hand-off views (`make
+views`). Both sign-off runs write runs/signoff.csv; `make release-check` then applies
+the release bars at both levels.
 
-The slice's route stage stops before detailed routing if a net has no route guides or a
-pin more than 2 um from them; `make slice-guides-fails` shows that check failing on a
-damaged copy of the global route.
+Other targets:
 
-The top's flow ends its route with a swap stage (`make top-swap`): on the routed top's
-own extraction, setup is repaired by threshold voltage swaps alone, and the drivers of
-pins over their slew limit take the fastest flavour. A cell's flavours share its layout,
-so no cell moves and no wire changes. `make top-check-fails` and `make top-swap-fails`
-show the stage's checks failing on damaged copies. The global route stage's layer RC
-comes from `make top-correlate-rc`, a fit of each layer's wire R and C to a routed top's
-extraction (flow/top/layer_rc.tcl, written from run 9).
+| target | what it does |
+|---|---|
+| `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run` |
+| `make model` | the exhaustive access-order check and both Murphi models |
+| `make slice-place`, `make top-place` | the flows through placement |
+| `make slice-swap`, `make top-swap` | threshold voltage swaps on the routed level |
+| `make flat-budgets` | the budget table's figures and the generated per-port table |
+| `make top-keys-check` | a changed slice view must run the top again from the stage that reads it |
+| `make top-power-sources` | rewrites the top's sign-off feed points from its power grid |
+| `make top-correlate-rc` | fits the global route's layer RC to a routed top |
+| `make views`, `make views-fails` | the hand-off views and their read-back checks |
+| `make own-checks-fails`, `make gatesim-fails`, `make slice-check-fails`, `make slice-guides-fails`, `make slice-swap-fails`, `make top-check-fails`, `make top-swap-fails`, `make top-readers-fail` | each own check failing on a damaged input |
 
-`make top-eco` runs a fuller ECO on the routed top (slew, setup and hold repair with new
-and resized cells, legalisation of those alone and a detailed route of their nets). It is
-a trial and does not feed the final stage.
+`make top-gds TOP_DRY=1` tells, stage by stage, whether the top would run again.
 
-Other targets: `make model` (the exhaustive order check and both Murphi models, about
-five minutes), `make slice-place`, `make top-place`, `make coverage`.
+## Repository
 
-## Open items
-
-- The top's layout (run 10) was placed and routed on the previous slice's timing views.
-  The slice's new views came from its second run, with the same abstract (its LEF is
-  unchanged line for line), and the top's sign-off ran with them and with the new
-  slice's GDS streamed into the top's. The top's synthesis stage counts the slice's
-  views among its inputs, so `make top-gds` builds the top again on them.
-- Slice utilization is 55.6% on the final slice against the plan's 52 +/- 1%
-  (`make targets`), after the hold buffers, the repair rounds and the clock tree.
-- The slice flow's new settings (a register over 40 um from its clock leaf moves to a
-  leaf with fewer than 12 sinks, a guide check at 2 um, data inputs 10 ps early for hold)
-  were each set from one layout and were not tried one at a time (runs/slice_fixes.rst).
-- In the swap stage's own session the nets of every swapped cell lost their wires before
-  the save, and which step took them was not found; the stage writes its swaps into a
-  copy read outside the session and counts the routed nets (runs/top_route.rst).
-- The grid was chosen with a scratch drop analysis on run 9's floorplan, which is not part
-  of the flow; the run's drop figures are sign-off's.
-- The global route stage's layer RC is fitted to run 9's extraction and was not fitted
-  again to run 10's.
-- `make top-eco` stays a trial. Its detailed route on run 9 was stopped twice: in the
-  third pass with guides only on the changed nets, and in the first pass with every
-  net's guides, when run 10 needed the machine.
-- The budget table's column before the rebudget is filled from run 9's flat timing; the
-  rebudget itself is not done.
-- Top scan inputs: the mission SDC's false path on them rests on the chain trace, which
-  fails any scan input that reaches a pin off the scan path (`make gatesim`, seen
-  failing on a damaged netlist in `make gatesim-fails`).
-- Five mutants survive; each is argued unobservable at the ports in the mutant record
-  (runs/mutants.rst). Two of them point at logic that does no work, which waits for the
-  next pass under the RTL freeze (the specification, section RTL freeze).
-- The spine is 60 um wide, not the plan's 40 um, because the crossbar's 1,472 wires
-  along it overflowed 40 um (runs/top_place.rst, run 1).
-- The slice comes to 13,192 cells at synthesis at the largest queue depth the plan
-  allows, against the plan's estimate of about 22,000.
-
+| folder | contents |
+|---|---|
+| doc/ | specification, interface, integration notes, budget table and per-port table, review table |
+| rtl/, tb/, model/ | SystemVerilog, testbench, Python reference model and Murphi models |
+| constraints/ | SDC by level and mode (`func`, `shift`) |
+| flow/ | the flow's stages by level, and the hand-off views |
+| signoff/ | sign-off configurations and the specification's locked limits |
+| runs/ | run table, run records, layout pictures, sign-off record |
+| scripts/, tests/cases/ | the project's own checks and the damaged inputs they are seen to fail on |
