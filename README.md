@@ -16,23 +16,20 @@ The routed top of run 10, the last top to pass sign-off (routing metals only).
 ## Status
 
 The last state that passed sign-off at both levels is top run 10 with the slice's second
-run (commit 72193c5): SIGNOFF PASS at both levels, 29 and 27 checks. Since then the
-design has changed, and the present commit is not signed off:
+run (commit 72193c5). The present design is not signed off.
 
-- The RTL lost the store queue's unused marks and the port's repeat of the store limit
-  clamp (the specification, section RTL freeze).
-- The slice was rebuilt for 52% utilization (the third run): 52.0% and its die within the
-  goal, but its sign-off fails on clock slew at TT (75.6 ps against 60 at 36 lane data
-  registers). The clock tree now splits a leaf with far sinks; a build of that fix from
-  the third run's placement reached +7.1 ps setup at SS and +0.6 / +3.9 ps hold in its
-  final stage, and was not signed off (runs/slice_run3.rst).
-- The port budgets were moved once, from flat timing of run 10 (doc/budgets.rst).
-- The top was rebuilt on the third run's views (run 11, runs/top_route.rst): 0 router
-  markers, setup +6.8 ps SS and hold +0.4 ps FF in the flow's own timing after 26
-  swaps; not signed off.
+`make signoff` ran once from a clean checkout of cb774cc (runs/clean_rebuild.rst):
 
-`make signoff` from a clean checkout, on one commit, has not yet been run; it is the
-next step, and the release waits for it.
+- Slice run 4: SIGNOFF PASS (28 checks), utilization 51.9% by `make targets`, clock slew
+  51.9 ps at TT after the clock tree's split of far leaves, setup +7.2 ps SS, hold
+  +0.6 ps SS.
+- Top run 12: SIGNOFF FAIL on electrical: scan-enable slew in station 7, 51 pins over,
+  worst 400 ps at SS against 320. Setup +5.2 ps SS, hold +2.8 ps FF, IR drop 1.92%.
+- Own checks: flat timing passes in both modes at SS and FF; targets pass; views 104
+  pass. Gate-level four-state runs fail at both levels (`lane_st_req_index` unknown after
+  the store), not yet traced.
+
+The release waits for both misses to be fixed and `make signoff` to pass on one commit.
 
 ## Targets and results
 
