@@ -353,6 +353,15 @@ pipelined to the front end, the stations and every slice with equal delay. A clo
 gate's enable includes the local reset, so gated registers are reset too. No
 register has an asynchronous reset.
 
+Data registers that a load or a command writes before their first use have no reset,
+except the index registers of the port's sequencing: the command queue's first index
+and block of each entry, and the address generator's first index, index increment,
+block, block mask and sequence number (52 flops a slice). In the netlist the load
+select shares gates with the index adder, so that in a four-state simulation the
+unknown value of a register that was never written reached the loaded index, and the
+first store request's index was unknown although the logic is correct for any power-up
+value. With them reset, no control output is unknown after reset.
+
 Queue depth
 -----------
 
@@ -524,7 +533,7 @@ The RTL is frozen from the first routed pass on. A later change to rtl/ needs a 
 from a timing or layout report, a review finding or a failing test, and its commit
 message and run record name that reason. No change is waiting.
 
-Three changes have been made since the freeze. The first touches only checks.
+Four changes have been made since the freeze. The first touches only checks.
 Sign-off's netlist simulation starts from random state, and the invariant checks of the
 front end, stations, arbiters, section and port queues judged registers before the first
 reset reached them, so every run stopped. Each check now waits for the fourth edge, when
@@ -545,3 +554,12 @@ function.
 
 With the previous RTL as a twin on the same inputs, the bench's twelve runs show no
 difference at any top output (Mutant runs, section "Results").
+
+A fourth change followed from a failing test. The four-state netlist simulation of both
+levels (``make gatesim``) read ``lane_st_req_index`` unknown with ``lane_st_req_valid``
+high from the slice's first store stream on, and at the top 512 loaded elements unknown
+after the store. A trace through the placed slice's netlist led to the address
+generator's and command queue's index registers, which had no reset: see section Reset.
+They are now reset. The synthesized slice netlist then passes the four-state simulation
+at the slice and, under the top's netlist, at the top; before the change the same
+simulation of the synthesized slice failed.

@@ -73,6 +73,31 @@ module vlsu_addr_gen (
       busy <= 1'b0;
   end
 
+  // The index registers are reset, although a load writes each of them before its first
+  // use: in the netlist the load select shares gates with the index adder, so that the
+  // unknown value of a register never written would reach the loaded index in a
+  // four-state simulation, which must show no unknown control output after reset (the
+  // specification, section Reset).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block <= 6'd0;
+      block_mask <= 5'd0;
+      sequence_number <= 5'd0;
+      first_index <= 6'd0;
+      index_increment <= 6'd0;
+    end else if (load) begin
+      block <= load_block;
+      block_mask <= load_mask;
+      sequence_number <= 5'd0;
+      first_index <= load_first_index;
+      index_increment <= load_block_end ? load_block + 6'd1 : 6'd1;
+    end else if (seq_accept) begin
+      sequence_number <= next_sequence;
+      first_index <= first_index + index_increment;
+      index_increment <= next_block_end ? block + 6'd1 : 6'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       entry <= load_entry;
@@ -81,22 +106,14 @@ module vlsu_addr_gen (
       step_increment <= load_step_increment;
       block_increment <= load_block_increment;
       wrap_increment <= load_wrap_increment;
-      block <= load_block;
-      block_mask <= load_mask;
       wrap_sequence <= load_wrap_sequence;
-      sequence_number <= 5'd0;
-      first_index <= load_first_index;
       first_addr <= load_first_start;
       partner_addr <= load_partner_start;
       increment <= load_wrap ? load_wrap_increment : (load_block_end ? load_block_increment : load_step_increment);
-      index_increment <= load_block_end ? load_block + 6'd1 : 6'd1;
     end else if (seq_accept) begin
-      sequence_number <= next_sequence;
-      first_index <= first_index + index_increment;
       first_addr <= first_addr + increment;
       partner_addr <= partner_addr + increment;
       increment <= next_wrap ? wrap_increment : (next_block_end ? block_increment : step_increment);
-      index_increment <= next_block_end ? block + 6'd1 : 6'd1;
     end
   end
 

@@ -214,6 +214,20 @@ module vlsu_cmd_queue (
       store[write_ptr] <= cmd_store;
       arb[write_ptr] <= cmd_arb;
       step_increment[write_ptr] <= cmd_stride;
+    end
+  end
+
+  // Reset, although a command writes them before their first use: the netlist's select
+  // of the generator's entry shares gates with its index adder, so that the unknown
+  // index of an entry never written would reach the loaded index in a four-state
+  // simulation (the specification, section Reset).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_index[0] <= 6'd0;
+      first_index[1] <= 6'd0;
+      block[0] <= 6'd0;
+      block[1] <= 6'd0;
+    end else if (cmd_valid) begin
       first_index[write_ptr] <= rotation;
       block[write_ptr] <= 6'd1 << block_shift;
     end

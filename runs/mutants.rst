@@ -22,6 +22,9 @@ Results
    * - with the store queue's unreachable marks and the port's second limit clamp removed
      - 27 of 30 caught, 1 proved equivalent
      - 18 of 20 caught, 2 proved equivalent, 1 set aside
+   * - with the index registers of the port's sequencing reset
+     - 28 of 30 caught, 2 proved equivalent
+     - 18 of 20 caught, 2 proved equivalent, 1 set aside
 
 The survivor at ``vlsu_store_queue.sv:92`` (``mark[18]`` stuck at 1) was answered with a
 better test: in the stores run each lane in turn answers three of a store's first six
@@ -30,13 +33,20 @@ three offsets where a stream can start in the 24-entry store-data queue. A store
 ready too early is stepped without its data, and the load that follows fails the run.
 The mutant now fails ``test=stores,seed=4`` at edge 29,839.
 
-The last row is on the RTL that removes the marks and fill selects of the store-queue
+The row before the last is on the RTL that removes the marks and fill selects of the store-queue
 entries that no mark can reach, and the port's repeat of the front end's limit clamp.
 The draw moved with the RTL. The survivor at the fill-select term of entry 2 went with
 the logic it pointed at, and one at ``vlsu_port.sv:292`` took its place, so the counts
 are unchanged. The removal itself was checked with the twin comparison described below,
 with the previous RTL as the twin and the assertions kept in: no difference at any top
 output in the 337,734 edges of the twelve runs.
+
+The last row is on the RTL that resets the command queue's and address generator's
+index registers (the specification, sections Reset and RTL freeze). The draw moved
+again: the survivor at ``vlsu_port.sv:292`` is no longer drawn, and four of the five
+survivors below remain, with their arguments unchanged. The two mutants proved
+equivalent in the whole-design draw are the port's reset of its spine-side state
+(``vlsu_port.sv:465``) and a constant bit in the command queue's index write.
 
 Survivors
 ---------
