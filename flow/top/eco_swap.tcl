@@ -27,6 +27,30 @@ global_route -start_incremental
 set before [top_masters]
 repair_timing -setup -sequence vt_swap -setup_margin 5 -verbose
 
+# The swap sequence can also take a cell of another drive strength where the two share a
+# footprint (AO22x1 to AO22x2 in the run of this stage on the RTL with reset index
+# registers), whose layout and pins differ from the routed cell's. Each such cell goes
+# back to its own drive strength in the flavour that the swap chose.
+set resized 0
+foreach inst [$block getInsts] {
+  set old [dict get $before [$inst getName]]
+  set new [$inst getMaster]
+  if {$old eq $new} {
+    continue
+  }
+  regsub {_ASAP7_75t_(L|R|SL)$} [$old getName] {} old_cell
+  regsub {^.*_ASAP7_75t_(L|R|SL)$} [$new getName] {\1} new_flavour
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} [$new getName] {}] ne $old_cell} {
+    set back [[ord::get_db] findMaster ${old_cell}_ASAP7_75t_$new_flavour]
+    if {$back eq "NULL"} {
+      set back $old
+    }
+    replace_cell [$inst getName] [$back getName]
+    incr resized
+  }
+}
+utl::info FLW 975 "Swap: $resized cells of another drive strength taken back to their own."
+
 # Drivers of pins over their slew limit take the fastest flavour
 proc fastest_flavour {master} {
   regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name
