@@ -24,7 +24,13 @@ top_report 5_1_global_route
 # REPAIR
 # The detailed route took up to 16 ps of hold at FF from this stage's estimate (run 9, one
 # endpoint in twenty lost more than 6.6 ps), so hold is repaired to 12 ps.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Slew on a long net whose wire dominates rose by up to a third from this stage's estimate
+# to the routed top's extraction: in station 0, 32 loads of a select line spread over
+# 63 um read 244 ps here and 320.8 ps routed (limit 320), and in run 12 the scan enable of
+# station 7 failed sign-off. Design rules are therefore repaired here to 40% under the
+# limit, in both rounds.
+set grt_slew_margin 40
+repair_design -slew_margin $grt_slew_margin -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 12 -verbose
 global_route -start_incremental
@@ -41,6 +47,7 @@ top_report 5_1_global_route_repair_first
 # Legalising the first round's cells in the stations' regions moved some of them by up to
 # 62 um and undid part of its setup repair (run 8: +0.1 ps repaired, -26.9 ps legal). A
 # second round repairs on legal places, with 10 ps kept for its own legalisation.
+repair_design -slew_margin $grt_slew_margin -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 12 -verbose
 global_route -start_incremental
@@ -54,6 +61,9 @@ estimate_parasitics -global_routing
 
 top_save 5_1_grt.odb
 top_report 5_1_global_route_repair
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/top_grt_design_rules.rpt
+utl::info FLW 982 [format "Slew at global route: %d pins over the limit, worst slack %.1f ps" \
+  [sta::max_slew_violation_count] [sta::max_slew_check_slack]]
 clock_report $::env(REPORTS_DIR)/top_clock_grt.rpt
 
 # Detailed routing starts only from a route that nearly meets timing
