@@ -25,11 +25,45 @@ top_report 5_3_swap_start
 # crash on a swapped master unless its incremental mode is open.
 global_route -start_incremental
 set before [top_masters]
+
+# Hold misses take a slower flavour of up to two cells on their path, those with the most
+# setup slack and at least 30 ps of it (a rebuild of run 12 routed 44 lane inputs into
+# slice 0 up to 4.7 ps short at FF). A swap frees the timer's paths, so every path is read
+# out before the first swap, here before the setup swaps.
+set slower {SL L L R}
+set hold_cells {}
+# A search frees the paths of the one before, and a pin's slack starts one, so the paths'
+# pins are read out first.
+set path_pins [lmap path [find_timing_paths -path_delay min -scene fast -group_path_count 400 \
+    -endpoint_path_count 1 -slack_max 3.0] {
+  lmap point [get_property $path points] {get_full_name [get_property $point pin]}
+}]
+foreach pins $path_pins {
+  set candidates {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {_ASAP7_75t_(SL|L)$} [get_property $cell ref_name]]} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup >= 30.0} {
+      lappend candidates [list [[sta::sta_to_db_inst $cell] getName] $setup]
+    }
+  }
+  foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 1] {
+    dict set hold_cells [lindex $candidate 0] [lindex $candidate 1]
+  }
+}
+utl::info FLW 977 "Swap: [llength $path_pins] hold paths within 3 ps, [dict size $hold_cells] cells to take a slower flavour."
 repair_timing -setup -sequence vt_swap -setup_margin 5 -verbose
 
 # The swap sequence can also take a cell of another drive strength where the two share a
-# footprint (AO22x1 to AO22x2 in the run of this stage on the RTL with reset index
-# registers), whose layout and pins differ from the routed cell's. Each such cell goes
+# footprint (AO22x1 to AO22x2 in station 3 in a rebuild of run 12 on another machine),
+# whose layout and pins differ from the routed cell's. Each such cell goes
 # back to its own drive strength in the flavour that the swap chose.
 set resized 0
 foreach inst [$block getInsts] {
@@ -74,8 +108,25 @@ foreach line [split $violators "\n"] {
   }
 }
 
+set hold_swaps 0
+dict for {name setup} $hold_cells {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  if {$master ne [dict get $before $name]} {
+    continue
+  }
+  regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour
+  set target ${stem}[dict get $slower $flavour]
+  if {[[ord::get_db] findMaster $target] eq "NULL"} {
+    continue
+  }
+  utl::report [format "hold swap: %s %s to %s, setup slack %.1f ps" $name [$master getName] $target $setup]
+  replace_cell $name $target
+  incr hold_swaps
+}
+utl::info FLW 976 "Swap: $hold_swaps cells to a slower flavour for hold."
+
 set swaps [top_check_flavours $before]
-utl::info FLW 973 "Swap: $swaps cells to a faster flavour, $slew_swaps of them for slew."
+utl::info FLW 973 "Swap: $swaps cells to another flavour, $slew_swaps of them faster for slew and $hold_swaps slower for hold."
 
 top_report 5_3_swap
 

@@ -22,8 +22,11 @@ estimate_parasitics -global_routing
 top_report 5_1_global_route
 
 # REPAIR
-# The detailed route took up to 16 ps of hold at FF from this stage's estimate (run 9, one
-# endpoint in twenty lost more than 6.6 ps), so hold is repaired to 12 ps.
+# The detailed route took up to 16 ps of hold at FF from this stage's estimate in run 9,
+# and 17 ps on the lane inputs into slice 0 in a rebuild of run 12 (12.2 ps here, -4.7 ps
+# routed, 44 endpoints short), so hold is repaired to 25 ps. The same rebuild lost up to
+# 50 ps of setup at SS in the route, which the swap stage recovered only to -8.2 ps, so
+# the second round repairs setup to 25 ps.
 # Slew on a long net whose wire dominates rose by up to a third from this stage's estimate
 # to the routed top's extraction: in station 0, 32 loads of a select line spread over
 # 63 um read 244 ps here and 320.8 ps routed (limit 320), and in run 12 the scan enable of
@@ -32,7 +35,7 @@ top_report 5_1_global_route
 set grt_slew_margin 40
 repair_design -slew_margin $grt_slew_margin -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -hold -hold_margin 25 -verbose
 global_route -start_incremental
 top_join_regions
 detailed_placement
@@ -46,10 +49,10 @@ top_report 5_1_global_route_repair_first
 # SECOND ROUND
 # Legalising the first round's cells in the stations' regions moved some of them by up to
 # 62 um and undid part of its setup repair (run 8: +0.1 ps repaired, -26.9 ps legal). A
-# second round repairs on legal places, with 10 ps kept for its own legalisation.
+# second round repairs on legal places, with 25 ps kept for its legalisation and the route.
 repair_design -slew_margin $grt_slew_margin -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 25 -verbose
 global_route -start_incremental
 top_join_regions
 detailed_placement
