@@ -271,6 +271,17 @@ the runs give the cause of each change and its effect.
      - 15,649
      - 3,023.6
      - 52.0%
+   * - slice
+     - fourth
+     - routed, sign-off (clean rebuild of cb774cc)
+     - 7.2 / 181.0
+     - 0
+     - 0.6 / 3.9
+     - 
+     - 0 router, 0 in the judged deck rules
+     - 15,620
+     - 3,017.4
+     - 51.9%
    * - top
      - 1
      - placed
@@ -524,6 +535,39 @@ the runs give the cause of each change and its effect.
      - 22,346
      - 4,232.5
      -
+   * - top
+     - 12
+     - routed, sign-off (clean rebuild of cb774cc, fourth slice run)
+     - 5.2 / 188.8
+     - 0
+     - 27.4 / 2.8
+     - 
+     - 0 router; fails electrical: scan-enable slew in station 7, 400 ps
+     - 22,299
+     - not recorded
+     - 
+   * - top
+     - 13
+     - routed, own extraction, before the swap stage (rebuild of 3bae4b1)
+     - -40.2 / 193.7
+     - -122.5
+     - 5.0 / -4.7
+     - 
+     - legal, 0 router
+     - 22,127
+     - 4,214.3
+     - 
+   * - top
+     - 13
+     - routed, sign-off (21 swaps)
+     - -8.2 / 193.7
+     - -8.2
+     - 29.0 / -4.7
+     - 
+     - 0 router, 0 in the judged deck rules; fails slew (2 pins, 320.8 ps at FF) and slack
+     - 22,127
+     - 4,214.3
+     - 
 
 Timing uses the mission-mode constraints with 25 ps of setup and 8 ps of hold
 uncertainty and 5% derates, 10% on the SRAMs from slice run 3. Placed rows have ideal
@@ -561,3 +605,8 @@ these records:
 - Placed runs of the top (runs 1 to 5)
 - Routed runs of the top (runs 6 to 10)
 - Sign-off runs of the top (runs 8, 9 and 10)
+- Clean rebuilds by ``make signoff`` (the slice's fourth run with top run 12, the rebuild
+  of top run 13, and the slice's fifth run with top run 14)
+
+Top run 11 was built on the slice's third run and not signed off; its figures are in the
+record of its commit (cb774cc) and not repeated here.
