@@ -73,8 +73,8 @@ before, since its routed wires came out faster than the global route estimate.
      - 181.0 / 60.2
      - 283.4 / 6.7
      - 305 / 0
-     - to come from the final build
-     - to come from the final build
+     - 147.9 / 474.1
+     - 170.7 / 62.2
      - the top's path reached 283 ps, over its 244; the slice kept 62 ps over the new budget
    * - ``spine_prd_*``
      - in
@@ -83,8 +83,8 @@ before, since its routed wires came out faster than the global route estimate.
      - 96.2 / 30.5
      - 224.1 / -5.6
      - 244 / 0
-     - to come from the final build
-     - to come from the final build
+     - 134.0 / 437.0
+     - 88.4 / 33.2
      - unchanged; the early arrival 5.6 ps before the mean is within the slice's hold margin
    * - ``spine_ctl_*``
      - in
@@ -93,8 +93,8 @@ before, since its routed wires came out faster than the global route estimate.
      - 161.6 / 56.0
      - 236.3 / 3.3
      - 260 / 0
-     - to come from the final build
-     - to come from the final build
+     - 302.2 / 564.2
+     - 152.3 / 53.0
      - the top's path left under 8 ps of its share
    * - ``rst_n``, ``slice_id``
      - in
@@ -103,8 +103,8 @@ before, since its routed wires came out faster than the global route estimate.
      - 174.3 / 63.9
      - 191.1 / 10.6
      - 244 / 0
-     - to come from the final build
-     - to come from the final build
+     - 380.2 / 598.1
+     - 170.3 / 64.4
      - unchanged
    * - ``spine_preq_*``
      - out
@@ -113,8 +113,8 @@ before, since its routed wires came out faster than the global route estimate.
      - 61.5 / 33.7
      - 241.5 / -
      - 265 / 0
-     - to come from the final build
-     - to come from the final build
+     - 362.9 / 555.8
+     - 59.2 / 32.6
      - the top's path left under 3 ps of its share
    * - ``spine_srd_*``
      - out
@@ -123,8 +123,8 @@ before, since its routed wires came out faster than the global route estimate.
      - 81.3 / 52.7
      - 281.1 / -
      - 305 / 0
-     - to come from the final build
-     - to come from the final build
+     - 287.1 / 502.9
+     - 54.0 / 30.5
      - the top's path reached 281 ps, over its 244
    * - ``spine_sts_*``
      - out
@@ -133,8 +133,8 @@ before, since its routed wires came out faster than the global route estimate.
      - 99.9 / 51.9
      - 101.5 / -
      - 244 / 0
-     - to come from the final build
-     - to come from the final build
+     - 496.9 / 634.4
+     - 100.7 / 50.3
      - unchanged
    * - lane inputs
      - in
@@ -143,8 +143,8 @@ before, since its routed wires came out faster than the global route estimate.
      - 91.5 / 26.4
      - 461.9 / -13.8
      - 470 / 0
-     - to come from the final build
-     - to come from the final build
+     - 13.8 / 234.2
+     - 99.4 / 23.5
      - 366 ps outside the block and the top's measured 96 ps from the die edge, not the estimated 25
    * - lane outputs
      - out
@@ -153,8 +153,8 @@ before, since its routed wires came out faster than the global route estimate.
      - 97.3 / 44.2
      - 362.2 / -
      - 391 / 0
-     - to come from the final build
-     - to come from the final build
+     - 133.2 / 250.8
+     - 82.3 / 39.4
      - unchanged
    * - ``scan_in``, ``scan_out``
      - in, out
@@ -163,8 +163,8 @@ before, since its routed wires came out faster than the global route estimate.
      - no timed path
      - -
      - 244 / 0
-     - to come from the final build
-     - to come from the final build
+     - no timed path
+     - no timed path
      - unchanged; mission mode holds shift off
 
 ``scan_en`` is held at 0 by case analysis in this mode and has no budget. The per-port
@@ -175,6 +175,16 @@ do (Mission risks in flat timing).
 
 The budgets are frozen. Both levels are rebuilt under them, and every port must show
 non-negative setup and hold slack in all eight placements at SS and FF.
+
+The after columns come from flat timing (``make own-checks``, mode ``func``) of top
+run 14 with the slice's fifth run, both built under the frozen set by one ``make
+signoff`` from a clean checkout (the record of the clean rebuilds). Every port is
+non-negative in all eight placements at SS and FF; the smallest are the lane inputs,
++13.8 ps of setup at SS, and the clock port's +3.4 ps of hold at FF. The top's share of
+the lane inputs rose to 519.5 ps, over their 470 ps budget: the top's global route stage
+now repairs hold to 25 ps, and its hold buffers sit on these inputs. The slice met its
+part with room, so flat slack stays positive, but the lane inputs' budget no longer
+bounds the top's part and is the first to watch.
 
 Scan shift
 ----------

@@ -130,3 +130,56 @@ Fixes, each in the commit that names its cause:
 The four-state failures of ``make gatesim`` were traced on this rebuild's placed slice:
 see the specification, sections Reset and RTL freeze. The index registers of the port's
 sequencing are now reset.
+
+Clean rebuild at edd50f8 (the slice's fifth run, top run 14)
+------------------------------------------------------------
+
+``make signoff`` ran once on a fresh clone of edd50f8 with ``build/`` empty, at the
+pinned thread counts (slice 10, top 8 and 14 for the routes, sign-off -j4 and -j8),
+from 19:30 to about 21:25 on this machine. It carries the reset index registers, the
+top's global route margins (slew 40%, hold 25 ps, setup 25 ps in the second round) and
+the swap stage's fixes described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice (fifth run)
+     - top (run 14)
+   * - signoff run --record
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - setup SS / TT / FF (ps)
+     - +5.9 / +120.1 / +178.3
+     - +9.5 / +140.5 / +192.7
+   * - hold SS / TT / FF (ps)
+     - +18.8 / +11.5 / +3.4
+     - +38.1 / +28.7 / +15.6
+   * - clock (sign-off's figures)
+     - latency 278.6 ps, skew 53.0 ps, slew 34.2 ps
+     - latency 471.3 ps, skew 34.7 ps, port skew 23.4 ps, slew 21.9 ps
+   * - IR drop, power
+     - 0.29%, 32.9 mW
+     - 1.86%, 286.1 mW
+   * - cells, cell area
+     - 15,746 placed (13,009 at synthesis), 3,033.8 um2
+     - 24,740, 4,420.9 um2
+   * - utilization (make targets)
+     - 52.1% (target 52 +/- 1)
+     - -
+
+The top's stages, from its own reports (both corners in one session):
+
+- Global route, after both repair rounds: setup +22.9 ps SS, +191.1 ps FF; hold +49.4 ps
+  SS, +21.6 ps FF (the hold repair stopped short of 25 ps, ``RSZ-0064``); worst slew
+  slack +104.8 ps. The two rounds added 2,379 cells over run 13's global route, most of
+  them hold and design-rule buffers.
+- Routed, own extraction: setup -3.5 ps SS, hold +15.0 ps FF.
+- Swap stage: no hold path within 3 ps, no cell of another drive strength; 2 cells to a
+  faster flavour, setup +9.5 ps SS.
+
+Own checks of the same run: flat timing passed in func and shift at SS and FF (setup
++9.5 ps SS, hold +3.4 ps FF; every slice port non-negative in all eight placements);
+targets pass (utilization 52.1%, channels 7.34 um, SLVT 6.6% / 20.2% / 8.8%, load latency
+9 cycles); ``make gatesim`` passed, the four-state runs included. The figures of the
+budget table's after columns and of the mission risks come from this run's flat timing.

@@ -28,6 +28,55 @@ Every path's time is split as follows:
 A wire here is the interconnect delay from a driver to its load. The effect of the wire's
 load on the driver stays in the cell arc.
 
+Top run 14 with the slice's fifth run (the final build)
+-------------------------------------------------------
+
+``make signoff`` ran flat timing with the risks script on sign-off's final data of top
+run 14 and the slice's fifth run, both built from a clean checkout (the record of the
+clean rebuilds). Both func sessions passed: setup WNS 9.5 ps at SS and 168.1 ps at FF,
+hold 22.7 ps at SS and 3.4 ps at FF. The figures below are the worst of each kind; every
+figure, with its start and end, is in runs/mission_risks_run14 (``risks.tsv`` of each
+corner, copied from the run's output).
+
+.. list-table:: Worst slack of each mission risk, top run 14 (ps)
+   :header-rows: 1
+
+   * - risk
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - spine end to spine end through the 8:1 select (request and read return, both
+       directions)
+     - 15.5
+     - 251.0
+     - 260.7
+     - 152.4
+   * - bank path into the macro nearest the notch, all eight placements
+     - 50.8
+     - 190.4
+     - 344.9
+     - 65.4
+   * - bank path out of the macro nearest the notch, all eight placements
+     - 229.7
+     - 241.5
+     - 363.9
+     - 226.2
+   * - hold between mirrored neighbours across the spine (stations 0 to 7)
+     -
+     - 72.6
+     -
+     - 26.7
+
+The worst spine-end path runs from ``u_station4/src_direct[7]`` (south) to the enable of
+``u_station7/u_sreq_data_gate`` (north): 570.6 ps of data, 465.7 ps of it in the top's
+cells and 104.9 ps in its wires, 187.6 ps of the cells in buffers and inverters, against a
+capture clock 174.3 ps earlier than the launch at SS (the gated branch of the station's
+tree). The bank path into the notch macro reads the SRAM's single typical view at every
+corner, so those two rows are estimates; the worst bank path into any macro is
++20.5 ps at SS (``u_slice5``, macro 1 of bank 0). Cross-spine hold at FF is worst from
+``u_station0`` to ``u_station4`` (+26.7 ps).
+
 Top run 10 with the slice's second run
 --------------------------------------
 

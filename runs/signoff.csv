@@ -1,29 +1,29 @@
 name,figure,value
 vlsu,bench_load_latency,9
 vlsu,bench_stream_cycles,64
-vlsu,cell_area_um2,4226.87
+vlsu,cell_area_um2,4420.89
 vlsu,core_area_um2,134905
 vlsu,die_area_um2,135299
 vlsu,excepted_endpoints,104
 vlsu,exceptions,3
-vlsu,hold_slack_ns,0.002833
+vlsu,hold_slack_ns,0.015593
 vlsu,period_ns,0.8138
-vlsu,power_mw,286.482
-vlsu,setup_slack_ns,0.005165
+vlsu,power_mw,286.111
+vlsu,setup_slack_ns,0.009488
 vlsu,synth_cells,16007
 vlsu,timed_endpoints,23047
-vlsu,wire_length_um,955849
+vlsu,wire_length_um,956952
 vlsu_slice,bench_load_latency,9
 vlsu_slice,bench_stream_cycles,64
-vlsu_slice,cell_area_um2,3017.43
+vlsu_slice,cell_area_um2,3033.84
 vlsu_slice,core_area_um2,12317.2
 vlsu_slice,die_area_um2,12816.4
 vlsu_slice,excepted_endpoints,0
 vlsu_slice,exceptions,1
-vlsu_slice,hold_slack_ns,0.000573
+vlsu_slice,hold_slack_ns,0.003356
 vlsu_slice,period_ns,0.8138
-vlsu_slice,power_mw,33.0314
-vlsu_slice,setup_slack_ns,0.00718
-vlsu_slice,synth_cells,12967
+vlsu_slice,power_mw,32.9482
+vlsu_slice,setup_slack_ns,0.005851
+vlsu_slice,synth_cells,13009
 vlsu_slice,timed_endpoints,25213
-vlsu_slice,wire_length_um,162427
+vlsu_slice,wire_length_um,162736

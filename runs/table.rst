@@ -282,6 +282,17 @@ the runs give the cause of each change and its effect.
      - 15,620
      - 3,017.4
      - 51.9%
+   * - slice
+     - fifth
+     - routed, sign-off (clean rebuild of edd50f8)
+     - 5.9 / 178.3
+     - 0
+     - 18.8 / 3.4
+     - 
+     - 0 router; drc and lvs pass
+     - 15,746
+     - 3,033.8
+     - 52.1%
    * - top
      - 1
      - placed
@@ -567,6 +578,39 @@ the runs give the cause of each change and its effect.
      - 0 router, 0 in the judged deck rules; fails slew (2 pins, 320.8 ps at FF) and slack
      - 22,127
      - 4,214.3
+     - 
+   * - top
+     - 14
+     - global route, two repair rounds, slew margin 40%, hold 25 ps (clean rebuild of edd50f8)
+     - 22.9 / 191.1
+     - 0
+     - 49.4 / 21.6
+     - 0
+     - legal
+     - 24,740
+     - 4,420.9
+     - 
+   * - top
+     - 14
+     - routed, own extraction, before the swap stage
+     - -3.5 / 192.5
+     - -3.5
+     - 43.7 / 15.0
+     - 
+     - legal, 0 router
+     - 24,740
+     - 4,420.9
+     - 
+   * - top
+     - 14
+     - routed, sign-off (2 swaps)
+     - 9.5 / 192.7
+     - 0
+     - 38.1 / 15.6
+     - 
+     - 0 router, 0 in the judged deck rules
+     - 24,740
+     - 4,420.9
      - 
 
 Timing uses the mission-mode constraints with 25 ps of setup and 8 ps of hold

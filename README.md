@@ -9,91 +9,89 @@ through per-section arbitration. The block is built as eight hardened lane slice
 (`vlsu_slice`, a port and a memory section each) placed as four mirrored pairs around a
 spine of stations, crossbars and a front end.
 
-![routed top, run 10](runs/top_route.png)
+![routed top, run 14](runs/top_route.png)
 
-The routed top of run 10, the last top to pass sign-off (routing metals only).
+The routed top of run 14, the final build (the slices are shown as their outlines).
 
 ## Status
 
-The last state that passed sign-off at both levels is top run 10 with the slice's second
-run (commit 72193c5). The present design is not signed off.
+`make signoff` ran once from a fresh clone of edd50f8 with `build/` empty, at the
+pinned thread counts (runs/clean_rebuild.rst, section on top run 14), and both levels
+passed:
 
-`make signoff` ran once from a clean checkout of cb774cc (runs/clean_rebuild.rst):
+- Slice, fifth run: SIGNOFF PASS (28 checks), setup +5.9 ps at SS, hold +3.4 ps at FF,
+  utilization 52.1% by `make targets`, die 12,816 um2.
+- Top, run 14: SIGNOFF PASS (29 checks), setup +9.5 ps at SS, hold +15.6 ps at FF, static
+  IR drop 1.86%.
+- Own checks: flat timing of both levels passes in func and shift at SS and FF (setup
+  +9.5 ps SS, hold +3.4 ps FF, every slice port non-negative in all eight placements);
+  every target passes; `make gatesim` passes (chains and four-state runs at both
+  levels); the hand-off views are rebuilt and checked.
 
-- Slice run 4: SIGNOFF PASS (28 checks), utilization 51.9% by `make targets`, clock slew
-  51.9 ps at TT after the clock tree's split of far leaves, setup +7.2 ps SS, hold
-  +0.6 ps SS.
-- Top run 12: SIGNOFF FAIL on electrical: scan-enable slew in station 7, 51 pins over,
-  worst 400 ps at SS against 320. Setup +5.2 ps SS, hold +2.8 ps FF, IR drop 1.92%.
-- Own checks: flat timing passes in both modes at SS and FF; targets pass; views 104
-  pass. Gate-level four-state runs fail at both levels (`lane_st_req_index` unknown after
-  the store), not yet traced.
-
-The release waits for both misses to be fixed and `make signoff` to pass on one commit.
+runs/signoff.csv was recorded by that run. `make release-check` (`signoff run --release`
+at both levels) is the next step; its result is in the closing lines of the record.
 
 ## Targets and results
 
-Each figure names its run and the commit that built it. Slice run 3 is the third run at
-d21e2fd; top run 10 and the slice's second run are at 72193c5.
+Each figure names its run. The slice's fifth run and top run 14 are both from the clean
+rebuild of edd50f8.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice timing, routed and extracted (5% OCV, 25 ps uncertainty) | no negative slack | setup +8.4 / +122.7 / +182.4 ps SS / TT / FF; hold +13.2 / +9.7 / +3.4 ps; the same in shift mode | slice run 3, d21e2fd |
-| slice clock slew | 60 ps | 75.6 ps at TT, 36 of 4,791 pins over (fails) | slice run 3, d21e2fd |
-| slice utilization (cells, taps and macros over the L-shaped core) | 52 +/- 1% | 52.0% (`make targets`) | slice run 3, d21e2fd |
-| slice die | at most 13,000 um2 | 12,816 um2 (144.72 x 88.56 um) | slice run 3, d21e2fd |
-| slice static IR drop | 0.5% | 0.27%, power 33.0 mW at SS | slice run 3, d21e2fd |
-| slice layout checks | no marker | 0 router, 0 deck markers; lvs 7 of 7 | slice run 3, d21e2fd |
-| top timing, routed and extracted | no negative slack | setup +5.7 / +133.9 / +190.8 ps SS / TT / FF; hold +27.3 / +18.0 / +5.6 ps | top run 10, 72193c5 |
-| top clock | | latency 475.7 ps SS, skew 37.0 ps, port skew 26.3 ps, slew 23.1 ps | top run 10, 72193c5 |
-| top static IR drop | 2% | 1.72% VDD, 1.66% VSS; power 286.9 mW at SS | top run 10, 72193c5 |
-| top layout checks | no marker | drc 0 in the judged rules; lvs 7 of 7 | top run 10, 72193c5 |
-| flat timing of both levels, all eight placements | no negative slack | setup +5.7 ps SS; hold +5.6 ps FF; every slice port non-negative at SS and FF (doc/budget_ports.rst) | top run 10 with the slice's second run, 72193c5 |
-| channels between slices | at most 12 um | 7.34 um | top run 10, 72193c5 |
-| conflict-free stream | 64 cycles | 64 | `make bench-top` at this commit |
-| load latency to the lane's capture | at most 11 cycles | 9 | `make bench-top` at this commit |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage` at c620ab7 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make mutants` at c620ab7 |
-| SLVT share | at most 35% | slice 6.8%, top 22.0%, 9.0% in all | top run 10 with the slice's second run, 72193c5 |
-| scan chains | about 1,000 flops | slice 6 chains of 798 or 799; top 4 of 870 or 871 | slice run 3; top run 10 |
+| slice timing, routed and extracted (5% OCV, 25 ps uncertainty) | no negative slack | setup +5.9 / +120.1 / +178.3 ps SS / TT / FF; hold +18.8 / +11.5 / +3.4 ps; shift mode the same hold | slice fifth run, edd50f8 |
+| slice clock | 60 ps slew | latency 278.6 ps, skew 53.0 ps, port skew 31.2 ps, slew 34.2 ps | slice fifth run, edd50f8 |
+| slice utilization (cells, taps and macros over the L-shaped core) | 52 +/- 1% | 52.1% (`make targets`) | slice fifth run, edd50f8 |
+| slice die | at most 13,000 um2 | 12,816 um2 (144.72 x 88.56 um) | slice fifth run, edd50f8 |
+| slice static IR drop | 0.5% | 0.29%, power 32.9 mW | slice fifth run, edd50f8 |
+| slice layout checks | no marker | drc and lvs pass in sign-off | slice fifth run, edd50f8 |
+| top timing, routed and extracted | no negative slack | setup +9.5 / +140.5 / +192.7 ps SS / TT / FF; hold +38.1 / +28.7 / +15.6 ps | top run 14, edd50f8 |
+| top clock | | latency 471.3 ps SS, skew 34.7 ps, port skew 23.4 ps, slew 21.9 ps | top run 14, edd50f8 |
+| top static IR drop | 2% | 1.86%; power 286.1 mW | top run 14, edd50f8 |
+| top layout checks | no marker | drc 0 in the judged rules; lvs 7 of 7 | top run 14, edd50f8 |
+| flat timing of both levels, all eight placements | no negative slack | setup +9.5 ps SS; hold +3.4 ps FF; every slice port non-negative at SS and FF (doc/budget_ports.rst) | top run 14 with the slice's fifth run |
+| channels between slices | at most 12 um | 7.34 um | top run 14 |
+| conflict-free stream | 64 cycles | 64 | sign-off bench, top run 14 |
+| load latency to the lane's capture | at most 11 cycles | 9 | sign-off bench, top run 14 |
+| coverage | 90% of lines and branches | 4 of 4 items at both levels | `make coverage` at b564b09 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` at b564b09 |
+| SLVT share | at most 35% | slice 6.6%, top 20.2%, 8.8% in all | top run 14 with the slice's fifth run |
 | access order | conflict-free for x = 0..5 | 258,048 of 258,048 cases | `make model` |
-| CI | about 20 minutes | 13 min 26 s, on a machine busy with two routes | dry run of 0ee909d |
+| CI | about 20 minutes | see the closing lines of the record | dry run of the landed commit |
 
 ## Closed and open
 
-Closed since the last sign-off:
+Closed in the final build:
 
-- The two RTL changes that waited under the freeze, with bench, coverage and mutants on
-  the new RTL (runs/mutants.rst). The freeze stands with no change waiting.
-- The slice at 52.0% utilization, its outline derived from the measured growth from
-  synthesis to route (the specification, section Floorplan), and the cause of its hold
-  and repair buffers (runs/slice_hold_buffers.rst).
-- The rebudget, once, from flat timing of both routed levels in all eight placements at
-  SS and FF, with a generated per-port table (doc/budgets.rst, doc/budget_ports.rst).
-- Swap stages on the routed database at both levels; `make top-eco` left the repository.
-- Stage keys by content through the top: `make top-keys-check` shows a changed slice view
-  running the top again from the stage that reads it.
-- The hand-off views (`make views`), the mission-risk figures in flat timing
-  (runs/mission_risks.rst), one run table (runs/table.rst) and CI at about 13 minutes.
+- The two RTL changes that waited under the freeze, and a third found by the four-state
+  netlist simulation: the port's sequencing index registers are reset (the
+  specification, sections Reset and RTL freeze), with bench, coverage and mutants on the
+  new RTL (runs/mutants.rst).
+- The slice at 52.1% utilization within its 13,000 um2 die.
+- The rebudget from flat timing, with the after columns from the final build
+  (doc/budgets.rst, doc/budget_ports.rst).
+- The mission risks on the final build (runs/mission_risks.rst).
+- The top's last design-rule and timing misses of run 13, fixed at their causes in the
+  global route stage (slew repaired 40% under the limit, hold and setup to 25 ps) and by
+  the swap stage on the routed database (threshold swaps only, none of another drive
+  strength, slower flavours for hold).
+- Stage keys by content: `make top-keys-check`.
 
 Open:
 
-- The slice's third run fails clock slew at TT. The fix (the clock tree splits a leaf
-  with far sinks) is in the flow and was built once, but its sign-off was not run.
-- The top was built on the third run's views (run 11), not on the fixed slice's.
-- `make signoff` from a clean checkout on one commit, `signoff run --release` at both
-  levels, and release 1.0.
-- The budget table's columns after the rebudget, and the mission risks on the final run,
-  wait for that build; the present figures are run 10's.
-- The integration notes (doc/integration.rst) describe run 10 and the slice's second run.
+- `signoff run --release` at both levels and release 1.0: see the record.
+- The integration notes (doc/integration.rst) still give top run 10's and the slice's
+  second run's figures; the floorplan and pins are unchanged.
+- The lane inputs' top share (519.5 ps in flat timing) exceeds their 470 ps budget since
+  the global route repairs hold to 25 ps; flat slack stays +13.8 ps (doc/budgets.rst).
 - The hold buffers' at-cause fixes (scan chains refilled by clock gate tree, slower
-  launching flops on scan hops) were measured but not built; they would recover about
-  60 um2 of the slice's 116 um2 of hold buffers.
-- Five mutants survive, each argued unobservable at the ports (runs/mutants.rst).
+  launching flops on scan hops) were measured but not built.
+- Four mutants survive, each argued unobservable at the ports (runs/mutants.rst).
 - The spine is 60 um, not the plan's 40 um, because the crossbar's wires overflowed 40 um
   (runs/top_place.rst).
 - The swap stages' own sessions lose the parasitics of swapped cells' nets, so their
   timing after the swaps is read from the final stage's extraction instead.
+- Run-to-run spread: the same design rebuilt on two machines signed off once and failed
+  once (runs 12 and 13); the margins above were set from those two runs.
 
 ## Tools
 
