@@ -183,3 +183,10 @@ Own checks of the same run: flat timing passed in func and shift at SS and FF (s
 targets pass (utilization 52.1%, channels 7.34 um, SLVT 6.6% / 20.2% / 8.8%, load latency
 9 cycles); ``make gatesim`` passed, the four-state runs included. The figures of the
 budget table's after columns and of the mission risks come from this run's flat timing.
+
+After the run, on the same build folder: ``make release-check`` (``signoff run --release``
+at both levels) gave SIGNOFF PASS for the slice (29 checks) and the top (30 checks), and
+``make top-keys-check`` passed: a changed slice Liberty runs the top again from
+synthesis, a changed LEF from the floorplan and a changed GDS only the GDS stage. A CI
+dry run of c8d5912 on a fresh clone with an empty HOME ended CI PASS in about 8 minutes.
+edd50f8 is tagged v1.0.

@@ -28,8 +28,13 @@ passed:
   every target passes; `make gatesim` passes (chains and four-state runs at both
   levels); the hand-off views are rebuilt and checked.
 
-runs/signoff.csv was recorded by that run. `make release-check` (`signoff run --release`
-at both levels) is the next step; its result is in the closing lines of the record.
+runs/signoff.csv was recorded by that run, and `make release-check` then gave SIGNOFF
+PASS at both levels with `--release` (slice 29 checks, top 30). `make top-keys-check`
+passed on the same build.
+
+**Release 1.0 is commit edd50f8 (tag v1.0).** The design is signed off at both levels.
+Later commits change only the records, the README and the documents, none of them an
+input of the build.
 
 ## Targets and results
 
@@ -56,7 +61,7 @@ rebuild of edd50f8.
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` at b564b09 |
 | SLVT share | at most 35% | slice 6.6%, top 20.2%, 8.8% in all | top run 14 with the slice's fifth run |
 | access order | conflict-free for x = 0..5 | 258,048 of 258,048 cases | `make model` |
-| CI | about 20 minutes | see the closing lines of the record | dry run of the landed commit |
+| CI | about 20 minutes | about 8 minutes | dry run of c8d5912 on a fresh clone |
 
 ## Closed and open
 
@@ -74,13 +79,13 @@ Closed in the final build:
   global route stage (slew repaired 40% under the limit, hold and setup to 25 ps) and by
   the swap stage on the routed database (threshold swaps only, none of another drive
   strength, slower flavours for hold).
-- Stage keys by content: `make top-keys-check`.
+- Stage keys by content: `make top-keys-check` passed on the final build.
+- Release 1.0, with `signoff run --release` passing at both levels.
 
 Open:
 
-- `signoff run --release` at both levels and release 1.0: see the record.
-- The integration notes (doc/integration.rst) still give top run 10's and the slice's
-  second run's figures; the floorplan and pins are unchanged.
+- The integration notes give the command link's slack from top run 10; it was not read
+  on run 14.
 - The lane inputs' top share (519.5 ps in flat timing) exceeds their 470 ps budget since
   the global route repairs hold to 25 ps; flat slack stays +13.8 ps (doc/budgets.rst).
 - The hold buffers' at-cause fixes (scan chains refilled by clock gate tree, slower
