@@ -188,5 +188,5 @@ After the run, on the same build folder: ``make release-check`` (``signoff run -
 at both levels) gave SIGNOFF PASS for the slice (29 checks) and the top (30 checks), and
 ``make top-keys-check`` passed: a changed slice Liberty runs the top again from
 synthesis, a changed LEF from the floorplan and a changed GDS only the GDS stage. A CI
-dry run of c8d5912 on a fresh clone with an empty HOME ended CI PASS in about 8 minutes.
+dry run of c8d5912 on a fresh clone with an empty HOME ended CI PASS in about 8 minutes, and one of 83414ea in 6 min 29 s.
 edd50f8 is tagged v1.0.

@@ -61,7 +61,7 @@ rebuild of edd50f8.
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` at b564b09 |
 | SLVT share | at most 35% | slice 6.6%, top 20.2%, 8.8% in all | top run 14 with the slice's fifth run |
 | access order | conflict-free for x = 0..5 | 258,048 of 258,048 cases | `make model` |
-| CI | about 20 minutes | about 8 minutes | dry run of c8d5912 on a fresh clone |
+| CI | about 20 minutes | 6 min 29 s | dry run of 83414ea on a fresh clone |
 
 ## Closed and open
 
