@@ -218,6 +218,8 @@ foreach side {max min} name {setup hold} {
 set arrivals [open $out/clock_arrivals.tsv w]
 puts $arrivals "level\tkind\tpin\tearly_ps\tlate_ps"
 set sums {}
+set early_sums {}
+set late_sums {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -240,13 +242,25 @@ foreach pin [all_registers -clock_pins] {
   puts $arrivals "$level\t$kind\t$name\t[ps $early]\t[ps $late]"
   if {$kind eq "flop"} {
     dict lappend sums $level [expr {($early + $late) / 2}]
+    dict lappend early_sums $level $early
+    dict lappend late_sums $level $late
   }
 }
 close $arrivals
+# The mean is midway between early and late, as the budgets' reference register is
+# picked. The timer applies a budget at that register's early arrival in a hold check
+# and at its late one in a setup check, so the shares below count from the mean early
+# and the mean late arrival.
 set means {}
+set early_means {}
+set late_means {}
 dict for {level values} $sums {
   dict set means $level [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set early_means $level [expr {[tcl::mathop::+ {*}[dict get $early_sums $level]] / [llength $values]}]
+  dict set late_means $level [expr {[tcl::mathop::+ {*}[dict get $late_sums $level]] / [llength $values]}]
   puts $summary "clock_mean_${level}_ps [ps [dict get $means $level]]"
+  puts $summary "clock_mean_early_${level}_ps [ps [dict get $early_means $level]]"
+  puts $summary "clock_mean_late_${level}_ps [ps [dict get $late_means $level]]"
 }
 if {[llength [dict keys $means]] != 9} {
   fail "clock: registers found at [dict keys $means], the top and eight slices expected"
@@ -258,19 +272,19 @@ if {$clocks eq "propagated"} {
 
 # PORT GROUPS
 # For the worst setup path through each group of slice pins, the top's share is the time
-# outside the slice counted as the slice's budgets count it: from the mean clock arrival at
-# the slice's registers to its first cell for inputs, and from its last cell to the capture
-# less the slack for outputs. Set against the budget, it shows which side of a port holds
-# the margin.
+# outside the slice counted as the slice's budgets count it in a setup check: from the
+# mean late clock arrival at the slice's registers to its first cell for inputs, and from
+# its last cell to the capture less the slack for outputs. Set against the late budget of
+# the slice's mission constraints, it shows which side of a port holds the margin.
 set groups {
-  spine_sreq {spine_sreq_*} in 244
+  spine_sreq {spine_sreq_*} in 305
   spine_prd {spine_prd_*} in 244
-  spine_ctl {spine_ctl_*} in 244
+  spine_ctl {spine_ctl_*} in 260
   rst_n_slice_id {rst_n slice_id*} in 244
-  spine_preq {spine_preq_*} out 244
-  spine_srd {spine_srd_*} out 244
+  spine_preq {spine_preq_*} out 265
+  spine_srd {spine_srd_*} out 305
   spine_sts {spine_sts_*} out 244
-  lane_in {lane_st_valid lane_st_data* lane_ld_credit} in 391
+  lane_in {lane_st_valid lane_st_data* lane_ld_credit} in 470
   lane_out {lane_st_req_* lane_st_ready lane_ld_valid lane_ld_index* lane_ld_data* lane_flush} out 391
   scan_in {scan_in*} in 244
   scan_out {scan_out*} out 244
@@ -313,14 +327,14 @@ if {$mode eq "func"} {
     set outside [lsearch -all -index 0 $levels top]
     set crossing [expr {$direction eq "in" ? [lindex $outside end] + 1 : [lindex $outside 0] - 1}]
     lassign [lindex $levels $crossing] slice arrival
-    if {![llength $outside] || ![dict exists $means $slice]} {
+    if {![llength $outside] || ![dict exists $late_means $slice]} {
       fail "port group $group: the worst path does not cross from the top into a slice or back"
       continue
     }
     if {$direction eq "in"} {
-      set share [expr {$arrival - [dict get $means $slice]}]
+      set share [expr {$arrival - [dict get $late_means $slice]}]
     } else {
-      set share [expr {$period - $uncertainty - ($arrival - [dict get $means $slice]) - $setup_slack}]
+      set share [expr {$period - $uncertainty - ($arrival - [dict get $late_means $slice]) - $setup_slack}]
     }
     puts $table [join [list $group [ps $setup_slack] $hold_slack $slice [ps $share] $budget $start $end] "\t"]
     puts $summary "port_${group}_setup_ps [ps $setup_slack]"
@@ -334,7 +348,10 @@ if {$mode eq "func"} {
 # PORT SLACKS
 # Each slice port bit in every placement, seen at its leaf pins inside the slice: the port
 # buffer's input for an input, the driver for an output. The shares are the time outside
-# the slice against the slice's mean clock arrival, as the budgets count it.
+# the slice against the slice's mean clock arrival, as the budgets count it: the late
+# share from the mean late arrival, the early share from the mean early arrival. Release
+# 1.0's records counted both from the midpoint, which put half the early-to-late spread
+# of the slice's clock (38 ps at SS, 23 ps at FF) into every share.
 proc pin_figure {pins property pick} {
   set values {}
   foreach pin $pins {
@@ -374,7 +391,8 @@ if {$mode eq "func"} {
   puts $table "slice\tport\tdirection\tsetup_ps\thold_ps\tshare_max_ps\tshare_min_ps"
   set buses {}
   foreach slice $slices {
-    set mean [dict get $means $slice]
+    set mean_early [dict get $early_means $slice]
+    set mean_late [dict get $late_means $slice]
     foreach hpin [get_pins $slice/*] {
       set name [get_full_name $hpin]
       set port [string range $name [string length $slice/] end]
@@ -404,10 +422,10 @@ if {$mode eq "func"} {
       set share_max none
       set share_min none
       if {$late ne "" && $setup ne ""} {
-        set share_max [ps [expr {$direction eq "input" ? $late - $mean : $period - $uncertainty - ($late - $mean) - $setup}]]
+        set share_max [ps [expr {$direction eq "input" ? $late - $mean_late : $period - $uncertainty - ($late - $mean_late) - $setup}]]
       }
       if {$early ne "" && $direction eq "input"} {
-        set share_min [ps [expr {$early - $mean}]]
+        set share_min [ps [expr {$early - $mean_early}]]
       }
       puts $table [join [list $slice $port $direction [expr {$setup eq "" ? "none" : [ps $setup]}] \
         [expr {$hold eq "" ? "none" : [ps $hold]}] $share_max $share_min] "\t"]
