@@ -10,9 +10,11 @@ set g [top_geometry]
 # The platform's clock wire estimate is 51 ohm/um; the tree runs on M5, at 19
 set_wire_rc -clock -layer M5
 set trunk_cell BUFx12f_ASAP7_75t_L
-# The pads' delay at FF is the largest share of their delay at SS in this cell, which
-# brings the top's registers nearest the slices' at both corners.
-set pad_cell BUFx12f_ASAP7_75t_SL
+# The pads are SLVT, whose delay at FF is a larger share of their delay at SS than in
+# LVT (0.67 measured in place against 0.57), so that the top's registers come nearest
+# the slices' at both corners. BUFx12f pads (run 17) put the VSS drop at 2.04% beside
+# the 89 of them around the taps; BUFx4f pads read 1.99% in run 18, which had more.
+set pad_cell BUFx4f_ASAP7_75t_SL
 
 # SINKS
 set clk [$block findNet clk]

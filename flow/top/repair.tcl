@@ -11,6 +11,7 @@ estimate_parasitics -placement
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
+top_lane_output_buffers BUFx4f_ASAP7_75t_SL
 global_connect
 top_pin_port_buffers
 

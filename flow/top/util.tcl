@@ -376,6 +376,43 @@ proc top_join_regions {} {
   utl::info FLW 950 "$joined added cells joined the region they lie in or beside."
 }
 
+# The lane outputs leave a slice beside the block's edge, and the slice's budget leaves
+# the top 25 ps of the 391 ps after the block's own 366 ps. The port buffer that
+# buffer_ports adds there is a BUFx2 in LVT, 32.5 ps at SS in flat timing of run 17 with
+# its 4 fF load, so each one becomes an SLVT BUFx4f (about 11 ps faster in the kit's
+# tables at that load).
+proc top_lane_output_buffers {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 941 "No master $master_name for the lane output buffers"
+  }
+  set swapped 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![regexp {^lane\d+_(st_req_valid|st_req_index\[\d+\]|st_ready|ld_valid|ld_index\[\d+\]|ld_data\[\d+\]|flush)$} $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set iterms {}
+    if {$net ne "NULL"} {
+      set iterms [$net getITerms]
+    }
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      utl::error FLW 942 "Lane output $name is not driven by one port buffer"
+    }
+    [[lindex $iterms 0] getInst] swapMaster $master
+    incr swapped
+  }
+  if {$swapped == 0} {
+    utl::error FLW 943 "No lane output port buffers found"
+  }
+  utl::info FLW 944 "$swapped lane output port buffers are now $master_name."
+}
+
 # The port buffers that buffer_ports adds stand where the placer left their net's other
 # end, up to 20 um from the pin, so the port drove that wire itself. Each one moves onto
 # the row point nearest its pin. The stub from the pin to the buffer is held, so that
