@@ -12,21 +12,23 @@ estimate_parasitics -placement
 # these paths are the slice's worst hold at sign-off. Their routed wires came out about
 # 12 ps faster than the global route estimate, and one path repaired to +8 ps missed by
 # 5.4 ps. The spine's data inputs are taken 10 ps earlier than their budgets here, so
-# that hold repair keeps that much more on their paths. The lane inputs are taken 6 ps
+# that hold repair keeps that much more on their paths. The lane inputs are taken 12 ps
 # earlier. In flat timing of the sixth run's build their hold at FF was 8.4 ps below the
 # slice's own (+6.6 against -1.8 ps on lane_st_data[43] of slice 0): the block's input
 # is launched at the early arrival of a register through the top's trunk and checked at
 # the late arrival of a slice register through it, with no common-path credit across an
 # input delay, and the trunk's early-to-late spread to a slice (16 ps at FF) is more than
 # the top's input buffer gives back (11 ps). Inside the slice that loss cannot be seen.
-# There, the lane inputs under 8 ps in flat timing were bits 29, 30, 43, 45, 55 and 56
-# of lane_st_data, among the seven whose registers sit on ordinary leaves. The budgets'
-# reference register is picked from the timing as the SDC is read.
+# With 6 ps, lane_st_data[55] and [56] kept one hold cell and 9.5 and 8.2 ps inside the
+# slice: this stage's estimate gave them 16.3 and 16.7 ps, 7 to 8.5 ps over the
+# extraction's. At 12 ps they are repaired to 20 ps here, and the next inputs stand at
+# 22.4 ps and more. The budgets' reference register is picked from the timing as the
+# SDC is read.
 set ::clock_tree_built 1
 set ::input_hold_margin 10
 read_sdc_strict constraints/vlsu_slice_func.sdc
 unset ::input_hold_margin
-set_input_delay {*}[at_mean_arrival clk] -min -6 [get_ports {lane_st_valid lane_st_data* lane_ld_credit}]
+set_input_delay {*}[at_mean_arrival clk] -min -12 [get_ports {lane_st_valid lane_st_data* lane_ld_credit}]
 unset_case_analysis [get_ports scan_en]
 
 # The scan_en budgets of the clock tree stage, for the hold repair below.
