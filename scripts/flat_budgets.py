@@ -56,8 +56,24 @@ def number(text, where):
         fail(f"{where}: '{text}' is no number")
 
 
+def clock_means(summary):
+    """{slice: (early, mid, late)} from a summary that states all three, else {}"""
+    found = {}
+    for name, value in re.findall(r"^clock_mean_(\w+)_ps (\S+)$", summary.read_text(), re.M):
+        for kind in ("early", "late"):
+            if name.startswith(kind + "_"):
+                found.setdefault(name[len(kind) + 1:], {})[kind] = number(value, str(summary))
+                break
+        else:
+            found.setdefault(name, {})["mid"] = number(value, str(summary))
+    return {level: (v["early"], v["mid"], v["late"]) for level, v in found.items()
+            if {"early", "mid", "late"} <= set(v)}
+
+
 def load(folder):
-    """{bus: {corner: {setup, hold, setup_slice, hold_slice, share_max, share_min, sram}}}"""
+    """{bus: {corner: {setup, hold, setup_slice, hold_slice, share_max, share_min, sram,
+    share_max_mid, share_min_mid}}}; the _mid shares count from the midpoint of the early
+    and late mean, as release 1.0's records did, where the summary gives both means."""
     ports = {}
     for corner in CORNERS:
         summary = folder / f"func_{corner}" / "summary.txt"
@@ -65,6 +81,7 @@ def load(folder):
             fail(f"{summary} is missing")
         if "clocks propagated" not in summary.read_text():
             fail(f"{summary} was not timed with propagated clocks")
+        means = clock_means(summary)
         slacks = read_tsv(folder / f"func_{corner}" / "port_slacks.tsv",
                           ["slice", "port", "direction", "setup_ps", "hold_ps", "share_max_ps", "share_min_ps"])
         paths = read_tsv(folder / f"func_{corner}" / "port_paths.tsv",
@@ -74,19 +91,27 @@ def load(folder):
             bus = re.sub(r"\[\d+\]$", "", row["port"])
             entry = ports.setdefault(bus, {"direction": row["direction"]}).setdefault(
                 corner, {"setup": None, "hold": None, "setup_slice": "", "hold_slice": "",
-                         "share_max": None, "share_min": None, "sram": sram.get(bus, (False, False))})
+                         "share_max": None, "share_min": None, "sram": sram.get(bus, (False, False)),
+                         "share_max_mid": None, "share_min_mid": None})
             where = f"{folder}/func_{corner} {row['slice']}/{row['port']}"
             for side in ("setup", "hold"):
                 value = number(row[f"{side}_ps"], where)
                 if value is not None and (entry[side] is None or value < entry[side]):
                     entry[side] = value
                     entry[f"{side}_slice"] = row["slice"].replace("u_slice", "")
+            early, mid, late = means.get(row["slice"], (None, None, None))
             share = number(row["share_max_ps"], where)
             if share is not None:
                 entry["share_max"] = share if entry["share_max"] is None else max(entry["share_max"], share)
+                if mid is not None:
+                    share += (late - mid) if row["direction"] == "input" else (mid - late)
+                    entry["share_max_mid"] = share if entry["share_max_mid"] is None else max(entry["share_max_mid"], share)
             share = number(row["share_min_ps"], where)
             if share is not None:
                 entry["share_min"] = share if entry["share_min"] is None else min(entry["share_min"], share)
+                if mid is not None:
+                    share -= mid - early
+                    entry["share_min_mid"] = share if entry["share_min_mid"] is None else min(entry["share_min_mid"], share)
     return ports
 
 
@@ -141,11 +166,11 @@ def worst(ports, group, corner, side):
     return min(values) if values else None
 
 
-def shares(ports, group):
-    late = [entry["SS"]["share_max"] for bus, entry in ports.items()
-            if group_of(bus) == group and entry["SS"]["share_max"] is not None]
-    early = [entry["FF"]["share_min"] for bus, entry in ports.items()
-             if group_of(bus) == group and entry["FF"]["share_min"] is not None]
+def shares(ports, group, suffix=""):
+    late = [entry["SS"]["share_max" + suffix] for bus, entry in ports.items()
+            if group_of(bus) == group and entry["SS"]["share_max" + suffix] is not None]
+    early = [entry["FF"]["share_min" + suffix] for bus, entry in ports.items()
+             if group_of(bus) == group and entry["FF"]["share_min" + suffix] is not None]
     return (max(late) if late else None, min(early) if early else None)
 
 
@@ -172,7 +197,9 @@ for label, ports in runs:
         setup = " / ".join(show(worst(ports, key, corner, "setup")) for corner in CORNERS)
         hold = " / ".join(show(worst(ports, key, corner, "hold")) for corner in CORNERS)
         late, early = shares(ports, key)
-        print(f"  {key:16s} setup {setup:20s} hold {hold:20s} late {show(late):8s} early {show(early)}")
+        late_mid, early_mid = shares(ports, key, "_mid")
+        print(f"  {key:16s} setup {setup:20s} hold {hold:20s} late {show(late):8s} early {show(early):8s}"
+              f" from the midpoint: late {show(late_mid):8s} early {show(early_mid)}")
     negative = [f"{bus} {corner} {side}" for bus, entry in ports.items() for corner in CORNERS
                 for side in ("setup", "hold")
                 if entry.get(corner, {}).get(side) is not None and entry[corner][side] < 0]
