@@ -24,15 +24,115 @@ foreach corner {slow fast} {
 }
 corner_slacks
 
+# Every cell's flavour before the swaps, for the copy below.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# LANE INPUTS
+# The route stage's hold repair leaves each lane input with about 50 ps of hold at FF
+# and, at SS, up to 85 ps short of setup; a swap of every buffer on the input to SLVT
+# then mends setup and leaves 3 ps of hold at FF, and flat timing of the built levels
+# finds a lane input 8.4 to 10.9 ps worse at FF than the slice alone. So the lane inputs
+# are swapped here, ahead of the other swaps: from the route stage's flavours, one
+# buffer of each input that misses setup at SS by the margin goes one flavour faster
+# (RVT, LVT, SLVT) a round, and the extraction is read again after each round, until
+# every input meets setup with the margin. The general swap below then leaves them.
+set lane_setup_margin 5.0
+proc lane_buffers {block port} {
+  # The input's buffers, walked from the port along single loads to the register.
+  set cells {}
+  set net [[$block findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(?:BUF|HB)\S*_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName]]} break
+    lappend cells [$inst getName]
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $cells
+}
+proc lane_slacks {port} {
+  # Each search frees the paths of the one before, so a slack is read at once.
+  set hold [lindex [find_timing_paths -from $port -path_delay min -corner fast] 0]
+  if {$hold eq ""} {
+    utl::error FLW 983 "Swap: [get_full_name $port] has no timed hold path at FF"
+  }
+  set hold_slack [get_property $hold slack]
+  set setup [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0]
+  if {$setup eq ""} {
+    utl::error FLW 984 "Swap: [get_full_name $port] has no timed setup path at SS"
+  }
+  return [list $hold_slack [get_property $setup slack]]
+}
+set faster {R L L SL}
+set lane_ports [get_ports {lane_st_valid lane_st_data* lane_ld_credit}]
+set lane_cells {}
+foreach port $lane_ports {
+  dict set lane_cells [get_full_name $port] [lane_buffers $block [get_full_name $port]]
+}
+set lane_first {}
+for {set round 1} {$round <= 8} {incr round} {
+  set steps 0
+  set worst_hold 1e9
+  set worst_setup 1e9
+  foreach port $lane_ports {
+    set name [get_full_name $port]
+    lassign [lane_slacks $port] hold setup
+    if {$round == 1} {
+      dict set lane_first $name [list $hold $setup]
+    }
+    set worst_hold [expr {min($worst_hold, $hold)}]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    if {$setup >= $lane_setup_margin} continue
+    foreach cell [dict get $lane_cells $name] {
+      set master [get_property [get_cells $cell] ref_name]
+      regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour
+      if {$flavour ne "SL"} {
+        replace_cell $cell ${stem}[dict get $faster $flavour]
+        incr steps
+        break
+      }
+    }
+  }
+  utl::report [format "lane inputs, round %d: worst hold %.1f ps at FF, worst setup %.1f ps at SS, %d swaps" \
+    $round $worst_hold $worst_setup $steps]
+  if {$steps == 0} break
+  foreach corner {slow fast} {
+    read_spef -corner $corner build/slice/swap/routed.spef
+  }
+}
+set lane_report [open build/slice/swap/lane_inputs.tsv w]
+puts $lane_report "port\thold_ff_before\tsetup_ss_before\thold_ff_after\tsetup_ss_after\tbuffers"
+foreach port $lane_ports {
+  set name [get_full_name $port]
+  set masters {}
+  foreach cell [dict get $lane_cells $name] {
+    lappend masters [get_property [get_cells $cell] ref_name]
+    set_dont_touch [get_cells $cell]
+  }
+  puts $lane_report [format "%s\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $name {*}[dict get $lane_first $name] \
+    {*}[lane_slacks $port] [join $masters ,]]
+}
+close $lane_report
+
 # THRESHOLD VOLTAGE SWAPS
 # The routed slice's last setup misses are mended by a faster flavour, and its last hold
 # misses by a slower flavour of the launching flop where its setup allows. A cell's
 # flavours share its layout, so no cell moves and no wire changes. The router's database
 # callbacks crash on a swapped master unless its incremental mode is open.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5
 
