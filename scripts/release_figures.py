@@ -102,15 +102,38 @@ def ps(value):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--before", required=True, type=Path, help="build of the earlier release")
-parser.add_argument("--before-trace", required=True, type=Path, help="its hold-trace summary")
+parser.add_argument("--before", type=Path, help="build of the earlier release")
+parser.add_argument("--before-trace", type=Path, help="its hold-trace summary")
+parser.add_argument("--before-rst", type=Path,
+                    help="an earlier table of this script, whose first column is taken as the earlier release "
+                         "where its build is no longer at hand")
 parser.add_argument("--after", required=True, type=Path)
 parser.add_argument("--after-trace", required=True, type=Path)
 parser.add_argument("--labels", default="1.0,1.1")
 parser.add_argument("--rst", required=True, type=Path)
 arguments = parser.parse_args()
-before = gather(arguments.before, arguments.before_trace)
 after = gather(arguments.after, arguments.after_trace)
+if arguments.before_rst:
+    if arguments.before or arguments.before_trace:
+        fail("give --before-rst or --before with --before-trace, not both")
+    # The earlier column is read from the table; the rows are built from the later build.
+    before = None
+    earlier = {}
+    if not arguments.before_rst.is_file():
+        fail(f"{arguments.before_rst} is missing")
+    cells = re.findall(r"^   \* - (.+)\n     - (.+)\n     - (.+)$", arguments.before_rst.read_text(), re.M)
+    if not cells:
+        fail(f"{arguments.before_rst} holds no table of this script")
+    for name, first, _ in cells:
+        earlier[name] = first
+    if "figure" not in earlier:
+        fail(f"{arguments.before_rst} has no header row")
+    before = after
+else:
+    if not (arguments.before and arguments.before_trace):
+        fail("give --before with --before-trace, or --before-rst")
+    before = gather(arguments.before, arguments.before_trace)
+    earlier = None
 labels = arguments.labels.split(",")
 
 lines = [
@@ -128,6 +151,8 @@ lines = [
 
 
 def row(name, first, second):
+    if earlier is not None:
+        first = earlier.get(name, "-")
     lines.extend([f"   * - {name}", f"     - {first}", f"     - {second}"])
 
 
@@ -136,8 +161,11 @@ for _, level in LEVELS:
         if (level, key) in rows["holds"] else "-"
     row(f"{level}: sign-off verdict", f"SIGNOFF {before[(level, 'verdict')]}", f"SIGNOFF {after[(level, 'verdict')]}")
     row(f"{level}: hold buffers", count(before, "hold buffers"), count(after, "hold buffers"))
-    for cause in sorted({key[1] for key in list(before["holds"]) + list(after["holds"])
-                         if key[0] == level and key[1] != "hold buffers"}):
+    causes = {key[1] for key in list(before["holds"]) + list(after["holds"])
+              if key[0] == level and key[1] != "hold buffers"}
+    if earlier is not None:
+        causes |= {name[len(f"{level}: of them "):] for name in earlier if name.startswith(f"{level}: of them ")}
+    for cause in sorted(causes):
         row(f"{level}: of them {cause}", count(before, cause), count(after, cause))
     for key, title, show in (
             ("cell_area_um2", "cell area (um2)", lambda value: f"{value:,.1f}"),
