@@ -28,8 +28,54 @@ Every path's time is split as follows:
 A wire here is the interconnect delay from a driver to its load. The effect of the wire's
 load on the driver stays in the cell arc.
 
-Top run 14 with the slice's fifth run (the final build)
--------------------------------------------------------
+Top run 22 with the slice's tenth run (release 1.1)
+---------------------------------------------------
+
+``make signoff`` ran flat timing with the risks script on sign-off's final data of top
+run 22 and the slice's tenth run, both built from a clean checkout of ccd5d8f (the record
+of release 1.1). Both func sessions passed: setup WNS 5.9 ps at SS and 195.6 ps at FF,
+hold 20.6 ps at SS and 4.6 ps at FF. The figures below are the worst of each kind; every
+figure, with its start and end, is in runs/mission_risks_run22 (``risks.tsv`` of each
+corner, copied from the run's output).
+
+.. list-table:: Worst slack of each mission risk, top run 22 (ps)
+   :header-rows: 1
+
+   * - risk
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - spine end to spine end through the 8:1 select (request and read return, both
+       directions)
+     - 5.9
+     - 236.4
+     - 281.4
+     - 146.2
+   * - bank path into the macro nearest the notch, all eight placements
+     - 50.6
+     - 177.1
+     - 402.6
+     - 48.1
+   * - bank path out of the macro nearest the notch, all eight placements
+     - 218.6
+     - 262.4
+     - 342.1
+     - 247.5
+   * - hold between mirrored neighbours across the spine (stations 0 to 7)
+     -
+     - 77.5
+     -
+     - 27.8
+
+The worst spine-end path is the read return from ``u_station7/dst_rd_port[0]`` (north)
+to ``u_station0/spine_prd_tag[4]`` (south), the design's worst setup path at SS. The
+worst bank path into any macro is +19.7 ps at SS (``u_slice1``, ``u_bank0_macro1``,
+``wd_in[50]``), an estimate on the SRAM's typical view. Cross-spine hold at FF is worst
+from ``u_station6`` to ``u_station2`` (+27.8 ps).
+
+Top run 14 with the slice's fifth run (release 1.0)
+---------------------------------------------------
 
 ``make signoff`` ran flat timing with the risks script on sign-off's final data of top
 run 14 and the slice's fifth run, both built from a clean checkout (the record of the

@@ -215,3 +215,281 @@ drop under its limit. The flow change of run 18 was not kept. How flat timing pl
 lane inputs' launch edge against the slices' registers has to be read next, before a
 fourth attempt, and the seven lane inputs whose registers sit on ordinary leaves (one hold
 cell each, 6.6 ps of hold at FF inside the slice) are the ones that miss.
+
+How the shares were counted
+---------------------------
+
+Run 18 left open how flat timing places a lane input's launch edge. The paths of the
+build of a7683f0 answer it (``make flat-timing``, func_FF/hold_paths.txt and
+func_SS/port_lane_out.txt). The block's SDC sets every port's delay with
+``at_mean_arrival clk``, that is against the register nearest the mean clock arrival,
+and the timer applies such a delay at that register's early arrival in a hold check and
+at its late arrival in a setup check:
+
+.. code-block:: text
+
+   hold, lane0_st_data[43] to u_slice0/u_port.st_data_in[43]$_DFF_P_ (FF)
+     279.98 ^ u_station5/spine_ctl_st_limit[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                          0.00  279.98 v input external delay
+     ...
+                         -1.84   slack (VIOLATED)
+
+   setup, u_slice0/lane_flush$_DFF_P_ to lane0_flush (SS)
+     1   6.56  55.38  26.33  840.13 ^ clk (in)          (the launch path's late delays)
+     ...
+     19.56  2.03 1319.70 ^ u_slice4/u_port.u_load_queue.g_entry[22].data_entry[0]$_DFF_P_/CLK
+                       -366.00  928.70   output external delay
+
+The launch of the lane input follows the reference register's early clock path (279.98
+ps at FF, where the top's registers' mean is 298.7 ps), and the lane output's capture
+follows the reference register's late clock path (the same 26.33 ps at the clock port as
+the launch). The slice's own constraints work the same way, so its early budget of 0 ps
+lets a lane input change at its reference register's early arrival, and its late budget
+of 470 ps counts from that register's late arrival.
+
+The shares in release 1.0's records and in the build of a7683f0 counted both from the
+midpoint of the slice's early and late mean. The slice's clock spreads by 77 ps from
+early to late at SS and by 46 ps at FF (the mean over its registers), so that count put
+23 ps at FF into every early share and 38 ps at SS into every late share of an input,
+and took 38 ps at SS off every late share of an output. With the early share counted
+from the mean early arrival, as the budget is applied, the lane inputs of a7683f0 lie
++10.2 ps or more after the slice's edge at FF, where the midpoint gave -12.9 ps; no
+clock move could have brought the midpoint count to 0 ps, which is why run 18 moved it
+by 0.4 ps. ``scripts/flat_timing.tcl`` now counts the late share from the mean late
+arrival and the early share from the mean early arrival, and ``scripts/flat_budgets.py``
+gives the midpoint count beside it.
+
+The same reading changes two other figures:
+
+- Counted as the budgets are applied, the top's share of the lane outputs is 402.8 ps
+  in the build of a7683f0 and 409.9 ps in release 1.0, over the 391 ps budget, where the
+  midpoint gave 364.4 and 371.1 ps. The lane output's path through the top is its port
+  buffer, a BUFx2 in LVT of 32.5 ps at SS, against the 25 ps that the budget leaves
+  after the block's 366 ps.
+- ``spine_preq_arb`` takes 271.3 ps of its 265 ps budget (slice 5 to
+  ``u_station5/src_direct[2]``), and in release 1.0 ``spine_preq_*`` and ``spine_srd_*``
+  took 293.9 and 342.3 ps of 265 and 305 ps.
+
+The rebudget of release 1.0 set its budgets from shares counted from the midpoint
+(doc/budgets.rst), so the output budgets came out smaller than the top's share counted
+as the timer applies them. Flat slack stays positive on every one of these ports, since
+the slice meets its side with room.
+
+The flat hold miss on the lane inputs has a second cause that no share shows. The lane
+input's launch follows the reference register's early clock path through the top's trunk
+and the capture follows the slice register's late one, and no common-path credit crosses
+an input delay. Inside the slice alone both start at its ``clk`` pin. The trunk's
+early-to-late spread up to slice 0's ``clk`` pin is about 16 ps at FF (168.2 ps late,
+about 152 ps early with the 5% derates), and the top's input buffer gives back 11 ps, so
+flat hold sat 8.4 ps under the slice's own on ``lane_st_data[43]`` (+6.6 ps inside the
+slice, -1.8 ps flat).
+
+The build of 9cf972b
+--------------------
+
+The fourth attempt on the lane inputs carried three changes, each from the findings above,
+and was built by ``make signoff`` on a fresh clone with ``build/`` empty (06:53 to about
+09:00). Its slice is the slice's seventh run and its top is run 19.
+
+- The slice's route stage repairs the lane inputs' hold 6 ps earlier than their budget,
+  for the flat loss across the top's trunk.
+- The top's clock pads are SLVT BUFx4f, for the VSS drop beside the taps.
+- The top's port buffers on the lane outputs become SLVT BUFx4f, for the lane outputs'
+  share.
+
+.. code-block:: text
+
+   slice  SIGNOFF PASS vlsu_slice: 28 passed
+          setup_slack_ns=0.005596 hold_slack_ns=0.004237 power_mw=32.9 cell_area_um2=2992.9
+   top    SIGNOFF PASS vlsu: 29 passed
+          setup_slack_ns=0.005393 hold_slack_ns=0.005007 power_mw=285.68 cell_area_um2=4287
+          ir: VSS Percentage drop : 1.68 %, VDD 1.64 %
+   flat   func_FF: FAIL hold: worst slack -0.7 ps at FF
+          port group lane_out  ... top's share  389.8 of 391 ps (u_slice1)
+
+Both levels signed off, the VSS drop fell from 2.04% to 1.68%, and the lane outputs'
+share from 402.8 to 389.8 ps. Counted as the budgets are applied, every port group of
+every placement was within the frozen set: the lane inputs 399.0 ps late at SS and
++8.3 ps early at FF, ``spine_preq_*`` 257.0 ps and ``spine_srd_*`` 287.9 ps. Flat hold
+still missed by 0.7 ps, on ``lane_st_data[56]`` of slice 1 and its neighbours. The 6 ps
+had reached ``lane_st_data[43]``, ``[45]`` and ``[29]`` (now two cells each), but
+``[55]`` and ``[56]`` kept one hold cell and 9.5 and 8.2 ps inside the slice (``make
+lane-inputs``). Their route stage's estimate, read again on the same database by a copy
+of the stage that prints each lane input's slack, was 16.3 and 16.7 ps: 7 to 8.5 ps
+over the extraction, so the margin of 14 ps did not reach them. The flat loss on these
+bits was 8.9 ps in this build.
+
+The builds of 6b0a175
+---------------------
+
+The fifth build carried one change to the flow, from the reading of the build of 9cf972b
+above: the slice's route stage repairs the lane inputs' hold 12 ps earlier than their
+budget, not 6 ps, so that ``lane_st_data[55]`` and ``[56]`` get their second hold cell
+(the next lane input's estimate lay at 22.4 ps, so no other input gains one). Commit
+6b0a175 adds only the midpoint count beside the shares. ``make signoff`` ran twice on a
+fresh clone of 6b0a175 with ``build/`` empty, first on the machine of the earlier builds
+(the slice's eighth run and top run 20) and then on its replacement (the slice's ninth run
+and top run 21).
+
+The first build passed every step of ``make signoff``:
+
+.. code-block:: text
+
+   slice  SIGNOFF PASS vlsu_slice: 28 passed
+          setup_slack_ns=0.007212 hold_slack_ns=0.004081 power_mw=32.901 cell_area_um2=2993.11
+   top    SIGNOFF PASS vlsu: 29 passed
+          setup_slack_ns=0.007621 hold_slack_ns=0.006535 power_mw=285.657 cell_area_um2=4282.03
+   flat   func_SS, func_FF, shift_SS, shift_FF: FLAT TIMING PASSED
+          worst hold at FF +0.3 ps, lane inputs
+
+In it the slice kept two hold cells (128 HB4xp67 in RVT, 2 BUFx4 in SLVT) on 65 of its
+66 lane inputs, 11.2 ps of hold at FF inside the slice at worst, and every port group of
+every placement was within the frozen set counted as the budgets are applied, but for
+``lane_flush`` of slice 1 at 391.1 ps against 391 ps. The machine was replaced before
+``make release-check`` had run on that build, and its build folder went with it; its
+figures are those of its ``signoff run`` logs and ``make own-checks`` as read then.
+
+The second build, on the replacement machine, did not come out the same:
+
+.. code-block:: text
+
+   slice  SIGNOFF PASS vlsu_slice: 27 passed (lock not applicable: no locked limits beside the clone)
+          setup_slack_ns=0.006307 hold_slack_ns=0.002975 power_mw=32.992 cell_area_um2=2989
+   top    SIGNOFF PASS vlsu: 28 passed
+          setup_slack_ns=0.005028 hold_slack_ns=0.002146 power_mw=286.4 cell_area_um2=4282.9
+   flat   func_FF: FAIL hold: worst slack -7.4 ps at FF
+          -7.4  lane0_st_data[41] -> u_slice0/u_port.st_data_in[41]$_DFF_P_/D
+   flat   func_SS: port group spine_preq  ... top's share  279.9 of 265 ps (u_slice5)
+
+``make lane-inputs`` on it:
+
+.. code-block:: text
+
+   hold cells on lane inputs: 191, 19.493 um2; 110 BUFx4_ASAP7_75t_SL, 80 HB4xp67_ASAP7_75t_R, 1 BUFx4_ASAP7_75t_L
+   register clock offset from the mean, FF (ps)           6.4      33.8      34.9
+   hold slack at FF (ps)                                  3.0       6.6      42.6
+   setup slack at SS (ps)                                 6.3      87.0      91.6
+
+The same commit gave a different slice, so the flow is not repeatable from one machine
+to the next, though the earlier clean rebuild of edd50f8 on a second machine came out
+byte for byte the same. On one machine it repeats: the next build on the
+replacement machine (of ccd5d8f, below) wrote the slice's routed database byte for byte
+as this one did. Read in the swap stage's session on this
+build, the route stage left every lane input with 50 to 54 ps of hold at FF and 84 to
+106 ps short of setup at SS: the lane registers clock 33.8 ps after the slice's mean at FF
+here, against about 22 ps in the first build, and the repair stacked three hold cells on
+each input. The swap stage's general setup repair (``repair_timing -sequence vt_swap``)
+then took the input's cells to SLVT, which bought the setup and left 3 ps of hold at FF
+inside the slice, and flat timing lost 10.4 ps more across the top's trunk.
+
+The fix, in the swap stage of ccd5d8f: before the general swap, the lane inputs' buffers
+are swapped one flavour faster (RVT, LVT, SLVT), one buffer of each input that misses
+setup at SS by 5 ps a round, with the extraction read again after each round, so each
+input stops at the slowest flavours that meet setup; the general swap leaves them. On the
+routed slice of the second build the rounds ended at a worst lane setup of +5.1 ps at SS
+and a worst lane hold of +28.4 ps at FF (before: -106.2 and +34.9 ps), and the final
+stage read +5.1 ps of setup at SS and +4.6 ps of hold at FF over the slice (-0.1 ps
+before). The swaps change no cell's footprint and no wire.
+
+``spine_preq_*`` of slice 5 took 279.9 ps of its 265 ps budget in the second build
+(255.3 ps in the first), through ``u_station5``'s select logic (INVx1, AND4x1, AND3x1,
+96 ps of slew at the register), which the top sizes for the flat slack of 381.9 ps and
+not for the budget. The top's flow does not read the slice's output budgets, so nothing
+holds that share; it stays open.
+
+The build of ccd5d8f
+--------------------
+
+``make signoff`` ran on a fresh clone of ccd5d8f with ``build/`` empty on the replacement
+machine (12:58 to 14:50); its slice is the slice's tenth run and its top is run 22. The
+slice's databases up to the route stage came out byte for byte as in the second build of
+6b0a175. Every step passed, and ``make release-check`` then ran on the same build:
+
+.. code-block:: text
+
+   slice  SIGNOFF PASS vlsu_slice: 28 passed
+          setup_slack_ns=0.006367 hold_slack_ns=0.004563 power_mw=32.9233 cell_area_um2=2989.03
+   top    SIGNOFF PASS vlsu: 29 passed
+          setup_slack_ns=0.005918 hold_slack_ns=0.005878 power_mw=285.885 cell_area_um2=4282.99
+          ir: drop/VSS 1.717 % (at most 2), drop/VDD 1.703 %
+   flat   func_SS, func_FF, shift_SS, shift_FF: FLAT TIMING PASSED
+          setup WNS 5.9 ps at SS, hold 4.6 ps at FF (inside the slices, not a port)
+   slice  --release: SIGNOFF PASS vlsu_slice: 29 passed
+   top    --release: SIGNOFF PASS vlsu: 30 passed
+
+The swap stage's rounds (runs/table.rst, slice tenth run):
+
+.. code-block:: text
+
+   lane inputs, round 1: worst hold 34.9 ps at FF, worst setup -106.2 ps at SS, 61 swaps
+   lane inputs, round 4: worst hold 32.0 ps at FF, worst setup -31.9 ps at SS, 59 swaps
+   lane inputs, round 7: worst hold 28.4 ps at FF, worst setup 5.1 ps at SS, 0 swaps
+   swap: 188 cells to another flavour, 0 of them launching flops for hold; 15399 nets routed
+
+Against the second build of 6b0a175, whose slice is the same up to the swap stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 6b0a175, second build (slice ninth run, top run 21)
+     - ccd5d8f (slice tenth run, top run 22)
+   * - lane inputs' hold at FF inside the slice, sign-off, min / median (ps)
+     - 3.0 / 6.6
+     - 31.5 / 36.2
+   * - lane inputs' setup at SS inside the slice, min / median (ps)
+     - 6.3 / 87.0
+     - 6.4 / 17.6
+   * - hold cells on the lane inputs, by flavour
+     - 110 BUFx4 SLVT, 80 HB4xp67 RVT, 1 BUFx4 LVT
+     - 118 HB4xp67 SLVT, 33 LVT, 40 RVT
+   * - flat hold at FF on the lane inputs, worst (ps)
+     - -7.4
+     - +23.3
+   * - flat setup at SS on the lane inputs, worst (ps)
+     - 60.2
+     - 60.6
+   * - slice setup at SS / hold at FF, sign-off (ps)
+     - +6.3 / +3.0
+     - +6.4 / +4.6
+   * - top setup at SS / hold at FF, sign-off (ps)
+     - +5.0 / +2.1
+     - +5.9 / +5.9
+
+Counted as the budgets are applied (doc/budget_ports.rst, ``make flat-budgets``), every
+port group of every placement is within the frozen set: the lane inputs take 397.0 ps
+late at SS (470) and +11.1 ps early at FF (0); ``spine_sreq_*`` 238.3 ps (305),
+``spine_prd_*`` 203.4 (244), ``spine_ctl_*`` 163.1 (260), ``rst_n`` and ``slice_id``
+167.2 (244), ``spine_preq_*`` 260.0 (265), ``spine_srd_*`` 304.2 (305), ``spine_sts_*``
+119.9 (244) and the lane outputs 388.7 (391). ``spine_srd_*`` stands 0.8 ps inside its
+budget, and the flat timing log's group line, which counts the group's worst setup path
+from its last cell in the slice rather than bit by bit from the port, reads 310.0 ps for
+it (slice 3); which of the two counts matches the budget as the timer applies it to an
+output was not settled here. Counted from the midpoint, the lane inputs take 433.9 ps
+late and -11.3 ps early.
+
+The top's registers clock at a mean of 463.1 ps (SS) and 288.7 ps (FF) in flat timing,
+the slices' at 454.2 to 458.6 and 290.8 to 294.6 ps. Hold buffers, by ``make
+hold-trace``:
+
+.. code-block:: text
+
+   slice hold buffers: 835 in 705 chains, 83.76 um2
+   slice scan hop: 283 buffers, 28.89 um2, 283 chains
+   slice input port: 359 buffers, 36.65 um2, 279 chains
+   slice SRAM input: 190 buffers, 17.91 um2, 140 chains
+   slice scan hops meeting 0 ps without buffers: 262 hops, 262 buffers, 26.75 um2
+   top hold buffers: 136, 9.93 um2
+   top scan hop, leaf to leaf: 48 buffers, 3.50 um2
+   top lane input: 0 buffers, 0.00 um2
+   top other: 88 buffers, 6.43 um2
+
+The slice carries 191 hold cells on its lane inputs (19.49 um2), three on most inputs,
+against release 1.0's 131 (13.37 um2): the lane registers clock 33.8 ps after the slice's
+mean at FF in this tree (22.6 ps in release 1.0's), and the route stage's repair stacked
+three cells on each input. The aim of removing lane-input hold delay down to what the
+early budget needs was not met on this machine's tree; the swap stage now keeps the
+cells at the slowest flavours that meet setup, which gives the 23.3 ps of flat hold, and
+the count is set by the route stage. ``make gatesim`` traced and shifted every chain
+(6 in the slice, 52 at the top) and passed. runs/release_1_1_figures.rst sets this build
+beside release 1.0 in full.

@@ -326,6 +326,50 @@ the runs give the cause of each change and its effect.
      - 
      - 
      - 
+   * - slice
+     - seventh
+     - routed, sign-off (clean rebuild of 9cf972b; lane inputs repaired 6 ps early)
+     - 5.6 / 175.4
+     - 0
+     - 16.8 / 4.2
+     - 
+     - 0 router; drc and lvs pass
+     - 15,330
+     - 2,992.9
+     - 51.7%
+   * - slice
+     - eighth
+     - routed, sign-off (clean rebuild of 6b0a175 on the earlier machine; lane inputs repaired 12 ps early)
+     - 7.2 / 174.6
+     - 0
+     - 18.1 / 4.1
+     - 
+     - 0 router; drc and lvs pass
+     - 15,332
+     - 2,993.1
+     - 51.7%
+   * - slice
+     - ninth
+     - routed, sign-off (clean rebuild of 6b0a175 on the replacement machine; lane buffers all SLVT after the swap stage)
+     - 6.3 / 181.1
+     - 0
+     - 18.3 / 3.0
+     - 
+     - 0 router; drc and lvs pass
+     - 15,325
+     - 2,989.0
+     - 51.7%
+   * - slice
+     - tenth
+     - routed, sign-off (clean rebuild of ccd5d8f, release 1.1; lane inputs swapped to setup)
+     - 6.4 / 178.3
+     - 0
+     - 18.3 / 4.6
+     - 
+     - 0 router; drc and lvs pass
+     - 15,325
+     - 2,989.0
+     - 51.7%
    * - top
      - 1
      - placed
@@ -689,6 +733,50 @@ the runs give the cause of each change and its effect.
      - 
      - 
      - 
+   * - top
+     - 19
+     - routed, sign-off (clean rebuild of 9cf972b; SLVT BUFx4f pads and lane output buffers)
+     - 5.4 / 196.9
+     - 0
+     - 23.6 / 5.0
+     - 
+     - 0; drc, lvs and ir pass (VSS 1.68%)
+     - 22,467
+     - 4,287.0
+     - 
+   * - top
+     - 20
+     - routed, sign-off (clean rebuild of 6b0a175 on the earlier machine)
+     - 7.6 / 200.7
+     - 0
+     - 23.4 / 6.6
+     - 
+     - 0; drc, lvs and ir pass
+     - 22,415
+     - 4,282.0
+     - 
+   * - top
+     - 21
+     - routed, sign-off (clean rebuild of 6b0a175 on the replacement machine; flat hold -7.4 ps FF on the lane inputs)
+     - 5.0 / 203.0
+     - 0
+     - 24.2 / 2.1
+     - 
+     - 0; drc, lvs and ir pass (VSS 1.73%)
+     - 22,430
+     - 4,282.9
+     - 
+   * - top
+     - 22
+     - routed, sign-off (clean rebuild of ccd5d8f, release 1.1)
+     - 5.9 / 199.8
+     - 0
+     - 20.6 / 5.9
+     - 
+     - 0; drc, lvs and ir pass (VSS 1.72%)
+     - 22,433
+     - 4,283.0
+     - 
 
 Timing uses the mission-mode constraints with 25 ps of setup and 8 ps of hold
 uncertainty and 5% derates, 10% on the SRAMs from slice run 3. Placed rows have ideal
@@ -728,7 +816,7 @@ these records:
 - Sign-off runs of the top (runs 8, 9 and 10)
 - Clean rebuilds by ``make signoff`` (the slice's fourth run with top run 12, the rebuild
   of top run 13, and the slice's fifth run with top run 14)
-- Release 1.1 (the slice's sixth run and its tries, and top runs 15 to 18)
+- Release 1.1 (the slice's sixth to tenth runs and their tries, and top runs 15 to 22)
 
 Top run 11 was built on the slice's third run and not signed off; its figures are in the
 record of its commit (cb774cc) and not repeated here.
