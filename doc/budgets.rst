@@ -190,9 +190,16 @@ Release 1.1 build
 -----------------
 
 The top's clock now aims at the slices' mean register arrival, and the top no longer
-repairs hold on the lane inputs. Flat timing of top run 17 with the slice's sixth run,
-under the same frozen set, gives the figures below (worst over every bit and all eight
-placements, mode ``func``).
+repairs hold on the lane inputs. Flat timing of top run 22 with the slice's tenth run, the
+clean build of release 1.1 under the same frozen set, gives the figures below (worst
+over every bit and all eight placements, mode ``func``; ``make flat-budgets``).
+
+The top's share is counted as the timer applies a budget: the late share from the
+slices' mean late clock arrival at SS and the early share from their mean early arrival
+at FF (the record of release 1.1, How the shares were counted). The column beside it
+counts from the midpoint of the early and late mean, as the rebudget and release 1.0's
+figures above did; the two differ by half the slice's early-to-late clock spread, about
+37 ps at SS and 22 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -200,60 +207,73 @@ placements, mode ``func``).
    * - port group
      - budget, late / early (ps)
      - top's share, late at SS / early at FF (ps)
+     - the same from the midpoint (ps)
      - setup slack, SS / FF (ps)
      - hold slack, SS / FF (ps)
    * - ``spine_sreq_*``
      - 305 / 0
-     - 262.6 / 22.0
-     - 125.0 / 449.6
-     - 170.0 / 82.4
+     - 238.3 / 41.7
+     - 275.6 / 19.5
+     - 114.9 / 446.4
+     - 162.5 / 76.9
    * - ``spine_prd_*``
      - 244 / 0
-     - 222.5 / 12.9
-     - 95.9 / 398.7
-     - 111.6 / 59.7
+     - 203.4 / 34.5
+     - 240.6 / 12.1
+     - 123.4 / 421.9
+     - 112.0 / 62.8
    * - ``spine_ctl_*``
      - 260 / 0
-     - 195.1 / 23.4
-     - 359.8 / 574.7
-     - 171.0 / 77.3
+     - 163.1 / 44.5
+     - 200.5 / 22.1
+     - 302.9 / 556.6
+     - 172.8 / 71.2
    * - ``rst_n``, ``slice_id``
      - 244 / 0
-     - 198.0 / 28.7
-     - 350.0 / 569.4
-     - 209.0 / 98.1
+     - 167.2 / 47.7
+     - 204.1 / 25.3
+     - 348.8 / 574.9
+     - 205.4 / 89.3
    * - ``spine_preq_*``
      - 265 / 0
-     - 233.4 / -
-     - 393.9 / 590.7
-     - 31.8 / 6.5
+     - 260.0 / -
+     - 222.8 / -
+     - 391.5 / 584.6
+     - 25.3 / 7.7
    * - ``spine_srd_*``
      - 305 / 0
-     - 249.1 / -
-     - 359.2 / 540.2
-     - 37.8 / 8.2
+     - 304.2 / -
+     - 267.0 / -
+     - 342.8 / 541.9
+     - 23.5 / 7.0
    * - ``spine_sts_*``
      - 244 / 0
-     - 88.5 / -
-     - 523.7 / 659.6
-     - 67.1 / 18.6
+     - 119.9 / -
+     - 82.6 / -
+     - 531.5 / 657.8
+     - 72.9 / 29.9
    * - lane inputs
      - 470 / 0
-     - 435.9 / -12.9
-     - 60.4 / 258.6
-     - 31.8 / -1.8
+     - 397.0 / 11.1
+     - 433.9 / -11.3
+     - 60.6 / 252.4
+     - 82.9 / 23.3
    * - lane outputs
      - 391 / 0
-     - 364.4 / -
-     - 132.6 / 275.8
-     - 95.8 / 43.4
+     - 388.7 / -
+     - 351.4 / -
+     - 134.1 / 272.5
+     - 87.5 / 41.7
 
-Every spine input now arrives after the slice's mean at FF (release 1.0: -2.7 ps on
-``spine_sreq_data``, -5.6 ps on ``spine_prd_data``), and the lane inputs' late share is
-within its budget (519.5 ps in release 1.0). The lane inputs' early share is not, and
-flat hold misses by 1.8 ps on five of their bits. A build with the top's registers 8 ps
-later at FF (top run 18) moved that share by 0.4 ps, so its cause is still open
-(runs/release_1_1.rst).
+Every group's share lies within its budget at both ends. The closest are ``spine_srd_*``
+at 304.2 of 305 ps and ``spine_preq_*`` at 260.0 of 265 ps, which the top's station
+logic after the slice pin takes, sized for its flat slack and not for the budget. In the
+second build of 6b0a175 these two took 305.8 and 277.7 ps, over their budgets, so the
+top's flow does not hold them. The flat timing log's group line for ``spine_srd_*``,
+which counts the group's worst setup path from its last cell in the slice, reads
+310.0 ps on this build. The lane inputs' share, 519.5 ps late and -18.9 ps early from the
+midpoint in release 1.0, is 397.0 ps late and +11.1 ps early, and their flat hold at FF
++23.3 ps with no hold cell of the top on them.
 
 Scan shift
 ----------

@@ -207,11 +207,15 @@ before it was built.
        extraction, and leaves the lane inputs to the slice. Each lane input bit is
        judged in every placement on both ends: late share at SS at most 470 ps, early
        share at FF at least 0 ps.
-     - Flat timing of top run 17 with the slice's sixth run (doc/budget_ports.rst):
-       the means agree within 3 ps at both corners and every lane input's late share
-       is at most 435.9 ps, but every early share at FF is negative (-12.9 ps at
-       worst). Top run 18, with the top's registers 8.1 ps after the slices' at FF,
-       left it at -12.5 ps. Open (runs/release_1_1.rst).
+     - Flat timing of top run 22 with the slice's tenth run, the clean build of
+       release 1.1 (doc/budget_ports.rst, runs/release_1_1.rst): counted from the
+       slices' mean late and mean early arrival, as the timer applies the budgets, the
+       lane inputs' late share at SS is at most 397.0 ps and their early share at FF at
+       least +11.1 ps in all eight placements. The top's registers clock at 463.1 ps
+       (SS) and 288.7 ps (FF), the slices' at 454.2 to 458.6 and 290.8 to 294.6 ps.
+       Counted from the midpoint, as release 1.0's records counted, the early share is
+       -11.3 ps; top runs 17 and 18 showed that no clock move reaches 0 ps in that
+       count, which puts half the slice's early-to-late clock spread into it.
    * - DR-14
      - With the slice's lane-input hold delay removed first and the top's inputs still
        13.8 ps early, flat hold at FF falls to about -6 ps in every placement, and the
@@ -221,9 +225,11 @@ before it was built.
      - The top's early share comes to 0 ps or later first. The slice then keeps only
        the hold delay that its 0 ps early budget needs, and no hold cell of the top
        sits on a lane input. Every port group's late and early shares are reported.
-     - ``make hold-trace`` on top run 17: no top hold cell on a lane input (699 in
-       release 1.0). Flat hold at FF misses by up to 1.8 ps on five lane input bits of
-       slices 0 and 4. Open (runs/release_1_1.rst).
+     - ``make hold-trace`` on top run 22: no top hold cell on a lane input (699 in
+       release 1.0). Flat timing of top run 22 with the slice's tenth run: hold at FF
+       +23.3 ps at worst on the lane inputs, every bit of all eight placements
+       non-negative (top run 17: -1.8 ps, run 19: -0.7 ps, run 21: -7.4 ps;
+       runs/release_1_1.rst).
    * - DR-15
      - The slice's lane-register figures (58 ps late at FF, 30 ps early at SS) came from
        its third run, before the leaf split, so a fix sized from them is sized for a
@@ -233,9 +239,13 @@ before it was built.
        their leaves, fed from their parents 63 to 78 um away, and clock 22.6 ps after
        the mean at FF (median), with two HB4xp67 on each input. The split copies are
        now fed from the nearest buffer of the parent level.
-     - ``make lane-inputs`` on the fifth and sixth runs (runs/release_1_1.rst). Fed
-       from the nearest parent-level buffer, the lane registers still clock 22.9 ps
-       after the mean at FF (median), and 125 hold cells remain against 131.
+     - ``make lane-inputs`` on the fifth to tenth runs (runs/release_1_1.rst). Fed
+       from the nearest parent-level buffer, the lane registers still clock 22 to
+       34 ps after the mean at FF (median; 33.8 ps in the tenth run, whose tree differs
+       from the earlier machine's), and the tenth run carries 191 hold cells against the
+       fifth run's 131, set by the route stage's repair; its swap stage keeps them at
+       the slowest flavours that meet setup. The removal the finding aimed at did not
+       come. Open.
    * - DR-16
      - Balanced chains and a passing shift simulation are true of release 1.0
        unchanged. Of the slice's buffered scan hops, 592 of 724 meet hold at 0 ps
@@ -247,11 +257,11 @@ before it was built.
        before and after (``make hold-trace``). The slice's launching flops of hops
        between two clock gates' trees become RVT before the hold repair, and the top
        repairs scan hops to their own measured margin in a pass of their own.
-     - ``make hold-trace`` on release 1.0 and on the sixth run with top run 17: the
-       slice's scan-hop buffers fell from 728 to 339 (146 hops under the margin in
-       the hop model, against its 155 for RVT launch flops), the top's from 1,686 to
-       49. ``make gatesim`` on that build traced and shifted every chain at both levels (6 and
-       52 chains) and passed.
+     - ``make hold-trace`` on release 1.0 and on the tenth run with top run 22 (the
+       clean build of release 1.1): the slice's scan-hop buffers fell from 728 to 283
+       (262 of them on hops that meet 0 ps unbuffered, against 592), the top's from
+       1,686 to 48, none within one leaf. ``make gatesim`` on that build traced and
+       shifted every chain at both levels (6 and 52 chains) and passed.
    * - DR-17
      - An enabled clock gate in front of the ungated registers would leave no leaf
        that reaches ``clk`` through buffers alone, so the tree stage's far-sink move,
@@ -263,4 +273,7 @@ before it was built.
        treat the lane registers as before. Clock slew at TT and setup into the SRAMs at
        SS join the acceptance.
      - The slice's sixth run: clock slew 38.2 ps in sign-off, and setup into the SRAMs
-       at SS +43.5 ps in the flow's extraction (+11.5 ps in the fifth run).
+       at SS +43.5 ps in the flow's extraction (+11.5 ps in the fifth run). The tenth
+       run, release 1.1: clock slew 39.8 ps in sign-off, and setup into the SRAMs at SS
+       +10.7 ps on sign-off's extraction (``u_bank0_macro1``, ``wd_in[50]``; read by a
+       session set up as ``make lane-inputs`` sets up its own).
