@@ -14,7 +14,8 @@ if cmp -s "$1" "$4/short_period.sdc"; then
 fi
 
 # TOP PARASITICS THAT NAME SLICE 3 AS A MISSING SLICE 9
-sed 's/\bu_slice3:/u_slice9:/g' "$2" > "$4/slice3_renamed.spef"
+# A pin is written as u_slice3:pin, or through the name map as *N:pin with *N u_slice3.
+sed -e 's/\bu_slice3:/u_slice9:/g' -e 's/^\(\*[0-9]* \)u_slice3$/\1u_slice9/' "$2" > "$4/slice3_renamed.spef"
 if cmp -s "$2" "$4/slice3_renamed.spef"; then
   echo "flat_damage.sh: no pin of u_slice3 in $2"
   exit 1

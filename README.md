@@ -9,121 +9,125 @@ through per-section arbitration. The block is built as eight hardened lane slice
 (`vlsu_slice`, a port and a memory section each) placed as four mirrored pairs around a
 spine of stations, crossbars and a front end.
 
-![routed top, run 14](runs/top_route.png)
+![routed top, run 22](runs/top_route.png)
 
-The routed top of run 14, the final build (the slices are shown as their outlines).
+The routed top of run 22, the build of release 1.1 (the slices are shown as their outlines).
 
 ## Status
 
-`make signoff` ran once from a fresh clone of edd50f8 with `build/` empty, at the
-pinned thread counts (runs/clean_rebuild.rst, section on top run 14), and both levels
+`make signoff` ran from a fresh clone of ccd5d8f with `build/` empty, at the pinned
+thread counts (runs/release_1_1.rst, section on the build of ccd5d8f), and both levels
 passed:
 
-- Slice, fifth run: SIGNOFF PASS (28 checks), setup +5.9 ps at SS, hold +3.4 ps at FF,
-  utilization 52.1% by `make targets`, die 12,816 um2.
-- Top, run 14: SIGNOFF PASS (29 checks), setup +9.5 ps at SS, hold +15.6 ps at FF, static
-  IR drop 1.86%.
+- Slice, tenth run: SIGNOFF PASS (28 checks), setup +6.4 ps at SS, hold +4.6 ps at FF,
+  utilization 51.7% by `make targets`, die 12,816 um2.
+- Top, run 22: SIGNOFF PASS (29 checks), setup +5.9 ps at SS, hold +5.9 ps at FF, static
+  IR drop 1.72%.
 - Own checks: flat timing of both levels passes in func and shift at SS and FF (setup
-  +9.5 ps SS, hold +3.4 ps FF, every slice port non-negative in all eight placements);
+  +5.9 ps SS, hold +4.6 ps FF, every slice port non-negative in all eight placements);
   every target passes; `make gatesim` passes (chains and four-state runs at both
-  levels); the hand-off views are rebuilt and checked.
+  levels); the hand-off views are rebuilt and checked (104 pass).
 
 runs/signoff.csv was recorded by that run, and `make release-check` then gave SIGNOFF
-PASS at both levels with `--release` (slice 29 checks, top 30). `make top-keys-check`
-passed on the same build.
+PASS at both levels with `--release` (slice 29 checks, top 30).
 
-**Release 1.0 is commit edd50f8**, signed off at both levels, and it stays the released
-design until release 1.1 signs off.
+**Release 1.1 is commit ccd5d8f**, signed off at both levels. Release 1.0 (edd50f8)
+stays buildable from its commit.
 
 ### Releases
 
 | release | commit | what changed | sign-off run |
 |---|---|---|---|
 | 1.0 | edd50f8 | the first signed-off block | `make signoff` on a fresh clone of edd50f8: the slice's fifth run and top run 14, both SIGNOFF PASS, `make release-check` PASS |
-| 1.1 | not marked | the top's clock balanced to the slices' mean, hold repaired to measured margins with none on the lane inputs at the top, RVT launch flops on the slice's scan hops between clock gates | `make signoff` on a fresh clone of a7683f0: the slice's sixth run SIGNOFF PASS (`--release` PASS, 29 checks); top run 17 SIGNOFF FAIL on its VSS drop, 2.04% against 2%; flat hold at FF -1.8 ps on five lane input bits |
+| 1.1 | ccd5d8f | the top's clock balanced to the slices' mean; hold repaired to measured margins, none on the lane inputs at the top; RVT launch flops on the slice's scan hops between clock gates; the lane inputs' buffers swapped to the slowest flavours that meet setup | `make signoff` on a fresh clone of ccd5d8f: the slice's tenth run and top run 22, both SIGNOFF PASS, own checks, gatesim and views pass, `make release-check` PASS |
 
-### Release 1.1, not yet signed off
+Release 1.1 against release 1.0 (runs/release_1_1_figures.rst): the top's registers
+clock at a mean of 463.1 ps (SS) and 288.7 ps (FF) in flat timing, the slices' at 454.2
+to 458.6 and 290.8 to 294.6 ps (release 1.0: 471.3 against 483.6 to 499.0, and 293.9
+against 310.1 to 321.9). The lane inputs' top share is 397.0 ps late at SS and +11.1 ps
+early at FF against 470 / 0 ps (counted as the budgets are applied; doc/budgets.rst),
+with no hold cell of the top on them and flat hold +23.3 ps at FF. Hold buffers fell
+from 1,253 to 835 in the slice (126.5 to 83.8 um2) and from 2,452 to 136 at the top
+(178.8 to 9.9 um2); cell area from 3,033.8 to 2,989.0 um2 (slice) and 4,420.9 to
+4,283.0 um2 (top); power at SS from 32.95 to 32.92 mW (slice) and 286.11 to 285.89 mW
+(block).
 
-The commits after 579c0d4 carry release 1.1's changes (runs/release_1_1.rst). The build
-of a7683f0 brought the top's registers to the slices' mean clock arrival in flat timing
-(468.4 ps against 462.4 to 471.5 at SS, 298.7 against 297.4 to 304.0 at FF; 471.3 against
-483.6 to 499.0 and 293.9 against 310.1 to 321.9 in release 1.0), put no top hold cell on
-the lane inputs, and kept their late share within 470 ps (435.9 ps, 519.5 in release 1.0).
-It cut the hold buffers from 1,253 to 811 in the slice (126.5 to 81.3 um2) and from 2,452
-to 251 at the top (178.8 to 18.4 um2), with the slice's cell area from 3,033.8 to 2,992.5
-um2 and its power at SS from 32.95 to 32.91 mW (runs/release_1_1_figures.rst). Three
-items stop it:
-
-- The lane inputs' early share at FF is -12.9 to -6.0 ps over all their bits, against
-  0 ps. Top run 18 set the top's registers 8 ps later at FF and moved it by 0.4 ps, so
-  its cause is still open.
-- Flat hold at FF misses by up to 1.8 ps on five lane input bits of slices 0 and 4.
-- The top's static VSS drop is 2.04% against 2%, at the clock buffer of slice 0, beside
-  the 89 SLVT BUFx12f clock pads around the taps.
-
-Top run 18 (not a full sign-off) shows that SLVT BUFx4f pads bring the VSS drop to
-1.99%, but its later clock put `spine_prd_*` over its late budget and was not kept.
+Earlier builds toward 1.1 (runs/release_1_1.rst): a7683f0 (top run 17) failed on the
+VSS drop and flat hold; 9cf972b (top run 19) on flat hold (-0.7 ps); 6b0a175 passed every
+step on the machine of the earlier builds (top run 20) but its build was lost with that
+machine before `make release-check`, and built again on its replacement (top run 21)
+missed flat hold by 7.4 ps on the lane inputs, which ccd5d8f fixes in the slice's swap
+stage.
 
 ## Targets and results
 
-Each figure names its run. The slice's fifth run and top run 14 are both from the clean
-rebuild of edd50f8.
+Each figure names its run. The slice's tenth run and top run 22 are both from the clean
+build of ccd5d8f.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice timing, routed and extracted (5% OCV, 25 ps uncertainty) | no negative slack | setup +5.9 / +120.1 / +178.3 ps SS / TT / FF; hold +18.8 / +11.5 / +3.4 ps; shift mode the same hold | slice fifth run, edd50f8 |
-| slice clock | 60 ps slew | latency 278.6 ps, skew 53.0 ps, port skew 31.2 ps, slew 34.2 ps | slice fifth run, edd50f8 |
-| slice utilization (cells, taps and macros over the L-shaped core) | 52 +/- 1% | 52.1% (`make targets`) | slice fifth run, edd50f8 |
-| slice die | at most 13,000 um2 | 12,816 um2 (144.72 x 88.56 um) | slice fifth run, edd50f8 |
-| slice static IR drop | 0.5% | 0.29%, power 32.9 mW | slice fifth run, edd50f8 |
-| slice layout checks | no marker | drc and lvs pass in sign-off | slice fifth run, edd50f8 |
-| top timing, routed and extracted | no negative slack | setup +9.5 / +140.5 / +192.7 ps SS / TT / FF; hold +38.1 / +28.7 / +15.6 ps | top run 14, edd50f8 |
-| top clock | | latency 471.3 ps SS, skew 34.7 ps, port skew 23.4 ps, slew 21.9 ps | top run 14, edd50f8 |
-| top static IR drop | 2% | 1.86%; power 286.1 mW | top run 14, edd50f8 |
-| top layout checks | no marker | drc 0 in the judged rules; lvs 7 of 7 | top run 14, edd50f8 |
-| flat timing of both levels, all eight placements | no negative slack | setup +9.5 ps SS; hold +3.4 ps FF; every slice port non-negative at SS and FF (doc/budget_ports.rst) | top run 14 with the slice's fifth run |
-| channels between slices | at most 12 um | 7.34 um | top run 14 |
-| conflict-free stream | 64 cycles | 64 | sign-off bench, top run 14 |
-| load latency to the lane's capture | at most 11 cycles | 9 | sign-off bench, top run 14 |
+| slice timing, routed and extracted (5% OCV, 25 ps uncertainty) | no negative slack | setup +6.4 / +117.1 / +178.3 ps SS / TT / FF; hold +18.3 / +14.3 / +4.6 ps; shift mode the same hold | slice tenth run, ccd5d8f |
+| slice clock | 60 ps slew | latency 289.2 ps, skew 67.2 ps, port skew 36.3 ps, slew 39.8 ps | slice tenth run, ccd5d8f |
+| slice utilization (cells, taps and macros over the L-shaped core) | 52 +/- 1% | 51.7% (`make targets`) | slice tenth run, ccd5d8f |
+| slice die | at most 13,000 um2 | 12,816 um2 (144.72 x 88.56 um) | slice tenth run, ccd5d8f |
+| slice static IR drop | 0.5% | 0.30%, power 32.9 mW | slice tenth run, ccd5d8f |
+| slice layout checks | no marker | drc and lvs pass in sign-off | slice tenth run, ccd5d8f |
+| top timing, routed and extracted | no negative slack | setup +5.9 / +148.5 / +199.8 ps SS / TT / FF; hold +20.6 / +13.6 / +5.9 ps | top run 22, ccd5d8f |
+| top clock | | latency 463.1 ps SS, skew 40.1 ps, port skew 29.6 ps, slew 22.0 ps | top run 22, ccd5d8f |
+| top static IR drop | 2% | 1.72%; power 285.9 mW | top run 22, ccd5d8f |
+| top layout checks | no marker | drc 0 in the judged rules; lvs 7 of 7 | top run 22, ccd5d8f |
+| flat timing of both levels, all eight placements | no negative slack | setup +5.9 ps SS; hold +4.6 ps FF; every slice port non-negative at SS and FF (doc/budget_ports.rst) | top run 22 with the slice's tenth run |
+| channels between slices | at most 12 um | 7.34 um | top run 22 |
+| conflict-free stream | 64 cycles | 64 | sign-off bench, top run 22 |
+| load latency to the lane's capture | at most 11 cycles | 9 | sign-off bench, top run 22 |
 | coverage | 90% of lines and branches | 4 of 4 items at both levels | `make coverage` at b564b09 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` at b564b09 |
-| SLVT share | at most 35% | slice 6.6%, top 20.2%, 8.8% in all | top run 14 with the slice's fifth run |
+| SLVT share | at most 35% | slice 7.8%, top 25.7%, 10.6% in all | top run 22 with the slice's tenth run |
 | access order | conflict-free for x = 0..5 | 258,048 of 258,048 cases | `make model` |
-| CI | about 20 minutes | 6 min 29 s | dry run of 83414ea on a fresh clone |
+| CI | about 20 minutes | 6 min 57 s | dry run of f6e0eb2 on a fresh clone |
 
 ## Closed and open
 
-Closed in the final build:
+Closed in release 1.1:
 
-- The two RTL changes that waited under the freeze, and a third found by the four-state
-  netlist simulation: the port's sequencing index registers are reset (the
-  specification, sections Reset and RTL freeze), with bench, coverage and mutants on the
-  new RTL (runs/mutants.rst).
-- The slice at 52.1% utilization within its 13,000 um2 die.
-- The rebudget from flat timing, with the after columns from the final build
-  (doc/budgets.rst, doc/budget_ports.rst).
-- The mission risks on the final build (runs/mission_risks.rst).
-- The top's last design-rule and timing misses of run 13, fixed at their causes in the
-  global route stage (slew repaired 40% under the limit, hold and setup to 25 ps) and by
-  the swap stage on the routed database (threshold swaps only, none of another drive
-  strength, slower flavours for hold).
-- Stage keys by content: `make top-keys-check` passed on the final build.
-- Release 1.0, with `signoff run --release` passing at both levels.
+- The top's clock balanced to the slices' mean register arrival at SS and FF, from the
+  mean that the slice's abstract stage writes beside its views (DR-13).
+- The lane inputs within their frozen budget at both ends in all eight placements,
+  counted as the timer applies the budgets (397.0 ps late, +11.1 ps early), with no hold
+  cell of the top on them and flat hold +23.3 ps at FF (DR-14).
+- Hold repaired to measured margins: the top at 12 ps and its scan hops at 8 ps in a pass
+  of their own, and the slice's launch flops of scan hops between clock gates in RVT
+  (DR-16); hold buffers 1,253 to 835 (slice) and 2,452 to 136 (top).
+- The top's VSS drop under 2% (1.72%) with SLVT BUFx4f clock pads, and the lane outputs'
+  share within 391 ps (388.7 ps) with SLVT BUFx4f port buffers.
+- The review rows DR-13 to DR-17 with their runs (doc/design_review.rst), the budget
+  table's 1.1 figures (doc/budgets.rst), and the integration notes, clock table and
+  command link from the build of release 1.1 (doc/integration.rst).
+- The mission risks on the build of release 1.1 (runs/mission_risks.rst).
+- Release 1.1, with `signoff run --release` passing at both levels.
 
 Open:
 
-- The lane inputs' top share (519.5 ps in flat timing) exceeds their 470 ps budget since
-  the global route repairs hold to 25 ps, and their early share at FF is -18.9 ps; flat
-  slack stays +13.8 ps (doc/budgets.rst). Release 1.1 addresses both and is not yet
-  signed off (above).
-- The hold buffers' at-cause fixes are built in the release 1.1 flow, not in release 1.0.
+- The slice's lane-input hold cells were not reduced: the build of release 1.1 carries
+  191 (19.49 um2) against release 1.0's 131 (13.37 um2). Its lane registers clock
+  33.8 ps after the slice's mean at FF (22 to 23 ps in the earlier machine's builds),
+  and the route stage's repair stacks three cells on each input; the attempts on the
+  lane registers' late clock are recorded (runs/release_1_1.rst, DR-15).
+- The flow does not repeat from one machine to the next: 6b0a175 gave a different
+  slice on the replacement machine (hold at FF 3.0 ps inside the slice against 4.1 ps,
+  flat hold -7.4 ps against +0.3 ps). On one machine it repeats byte for byte
+  (runs/release_1_1.rst).
+- The top's flow does not hold the slice's output budgets: `spine_srd_*` takes 304.2 of
+  305 ps and `spine_preq_*` 260.0 of 265 ps in release 1.1, and took 305.8 and 277.7 ps in
+  the second build of 6b0a175. The flat timing log's group line reads 310.0 ps for
+  `spine_srd_*` on release 1.1; which of its two counts matches the budget as the timer
+  applies it to an output was not settled.
+- The swap stages' own sessions lose the parasitics of swapped cells' nets, so their
+  timing after the general swaps is read from the final stage's extraction instead (the
+  slice's lane-input rounds read the extraction again after each round).
 - Four mutants survive, each argued unobservable at the ports (runs/mutants.rst).
 - The spine is 60 um, not the plan's 40 um, because the crossbar's wires overflowed 40 um
   (runs/top_place.rst).
-- The swap stages' own sessions lose the parasitics of swapped cells' nets, so their
-  timing after the swaps is read from the final stage's extraction instead.
-- Run-to-run spread: the same design rebuilt on two machines signed off once and failed
-  once (runs 12 and 13); the margins above were set from those two runs.
 
 ## Tools
 
