@@ -30,6 +30,11 @@ passed:
 
 runs/signoff.csv was recorded by that run, and `make release-check` then gave SIGNOFF
 PASS at both levels with `--release` (slice 29 checks, top 30).
+On the same build, `make lane-inputs-fails`, `make hold-trace-fails` and `make
+slice-swap-fails` passed; `make own-checks-fails` stopped at ccd5d8f before its checks,
+since its slice-3 case found no `u_slice3:` pin in the top's SPEF, which names the pins
+through its name map. The case renames the map's entry since 2dd4461 (a test file only),
+and `make own-checks-fails` then passed on the build of ccd5d8f.
 
 **Release 1.1 is commit ccd5d8f**, signed off at both levels. Release 1.0 (edd50f8)
 stays buildable from its commit.
