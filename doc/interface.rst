@@ -286,8 +286,11 @@ Where requests meet
    * - an arbitrated store stream whose elements meet on one address
      - within one port the later element is kept; between ports the order is free
    * - two ports on one section in the arbitrated mode
-     - the section's arbiter grants one request per cycle, round robin, and the
-       other port issues its request again; the order is free
+     - the section's arbiter grants one request per cycle and the other port
+       issues its request again; the order is free. Release 1.2 refuses a request
+       at most 7 times in a row (the oldest refused request first, specification,
+       Wait bound), so a load lane that holds its credits receives consecutive
+       arbitrated elements at most 48 cycles apart; release 1.1 has no bound
    * - a store after a load into the same lane
      - the store's requests wait until the lane has received all of the load's
        elements

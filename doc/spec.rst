@@ -230,10 +230,12 @@ its registered select meets the crossing.
      - the grant reaches the slice (``spine_ctl_grant``), through the source station
        at ``h + 4``
 
-The arbiter grants one header per cycle, round robin from the port after the last
-one granted, and never grants the bank that it granted in the previous cycle. A
-port whose header was not granted sends it again, with its data phase, at the next
-edge after ``h + 5``.
+The arbiter grants one header per cycle and never grants the bank that it granted
+in the previous cycle. A port whose header was not granted sends it again, with its
+data phase, at the next edge after ``h + 5``. A refused header is therefore back at
+the arbiter exactly six cycles after its refusal, whatever the port's lane does, and
+the arbiter can tell a reissue from its own refusals. Which header wins depends on
+the release.
 
 Conflict-free and arbitrated streams never overlap at the sections. An arbitrated
 stream's first header goes out no earlier than the edge after the previous
@@ -243,13 +245,114 @@ every slice reports the arbitrated stream done, which takes far longer than two
 cycles. Within an arbitrated stream the arbiter's own exclusion keeps the two-cycle
 bank rule.
 
-A refused header goes out again six edges after the first. The round-robin pointer
-moves only on a grant, and the exclusion is per section against the previous cycle's
-grant. This can starve a port for long stretches: a header that always arrives one
-cycle after a winner on the same bank is refused every time. In the reference model a
-stride-0 stream with lanes stalling 2% of the time saw one request refused 168 times in
-a row, and a stride-0 stream with all ports in phase took 3,072 cycles. Streams are
-finite, so nothing deadlocks, and the arbitrated mode carries no throughput target.
+Release 1.1: round robin
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 grants round robin from the port after the last one granted. The
+pointer moves only on a grant, and the exclusion is per section against the previous
+cycle's grant. This can starve a port for long stretches, because a header that
+always arrives one cycle after a winner on the same bank is refused every time. In
+the reference model a stride-0 stream with lanes stalling 2% of the time saw one
+request refused 353 times in a row (the worst of 40 such streams in the access
+checker, ``make model-order``, in which a stall delays only a lane's next element). Streams are
+finite, so nothing deadlocks, and a stride-0 stream with all ports in phase takes
+3,072 cycles.
+
+Release 1.2: the oldest refused header first
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 bounds the wait, so that arbitrated streams of real-time code have a
+worst case. Each arbiter keeps its section's refused headers in order of the cycle of
+their first refusal, and headers first refused in the same cycle in order of port
+number. The order never changes while they wait. A granted header leaves it and a
+newly refused one joins at its end, behind every header already waiting. In each
+cycle:
+
+1. The bank granted in the previous cycle is excluded, as in release 1.1.
+2. If the oldest waiting header is back in this cycle, it has priority and is
+   granted unless its bank is excluded.
+3. If the oldest waiting header is back in the next cycle, its bank is reserved, and
+   no header is granted on it in this cycle.
+4. Otherwise the first eligible header after the last one granted wins. Headers that
+   are not the oldest keep the round robin and the exclusion.
+
+The pointer moves on every grant. The oldest header can still be refused once by the
+exclusion. This happens when it becomes the oldest because the previous oldest was
+granted in the cycle before its return, on the same bank.
+
+A round-robin choice among headers first refused in one cycle would not bound the
+wait. With ports 0 and 1 sending bank 0 and port 3 bank 1, port 0 wins and ports 1
+and 3 wait. Five cycles later bank 0 is reserved for port 1, port 2's fresh header on
+bank 1 wins, and the pointer moves to 2. In the next cycle the oldest after the
+pointer is port 3, which the exclusion refuses, and port 0's next header wins bank 0
+over port 1. Ports 0 and 2 streaming then starve ports 1 and 3 for as long as they
+stream.
+
+The arbiter holds these registers beside release 1.1's grant register and pointer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - meaning
+   * - ``due``
+     - 3 per port
+     - cycles until the port's refused header is back, 0 to 5, or 7 when none waits
+   * - ``order``
+     - 1 per pair of ports (28)
+     - for ports ``p < q`` that both wait, whether ``p``'s header is the older
+   * - ``wait_bank``
+     - 1 per port
+     - the bank of the waiting header, for the reservation
+
+These are 60 flops an arbiter. Priority and reservation depend only on them, so they
+settle early in the cycle and the pick gains one multiplexer on its way to the grant
+register. The order bit of a pair is written only when one of the two is first
+refused, so it needs no reset: a pair with a port that does not wait is never read.
+
+Wait bound
+^^^^^^^^^^
+
+We count the refusals in a row of one header ``H`` with ``P`` ports on the section.
+Let ``H`` be first refused in cycle ``f``. Headers refused later join behind ``H``, so
+only the headers older than ``H`` in cycle ``f + 1`` can delay it, and each of them
+is granted once before ``H`` or leaves earlier through the round robin.
+
+First, the oldest waiting header ``X`` in cycle ``s`` is granted at its next return
+``r >= s``, except that for ``r = s`` with ``X``'s bank granted in cycle ``s - 1`` it
+is granted at ``s + 6``. For ``r > s``, ``X`` is still the oldest in cycle ``r - 1``
+and not yet back, so nobody has priority then and ``X``'s bank is reserved. At ``r``
+it has priority and its bank is not excluded. The exception needs a grant on ``X``'s
+bank in cycle ``s - 1``, which the reservation forbids unless ``X`` was not yet the
+oldest then, so the previous oldest was granted in cycle ``s - 1``.
+
+By induction on the older headers, the oldest ones are then granted one after the
+other, each at most six cycles after the previous one, or seven when the exclusion
+refuses the new oldest. After ``k`` of them, ``H`` is the oldest and is granted in the
+same way. With ``e`` of these ``k + 1`` steps lengthened to seven cycles, ``H`` is
+granted no later than ``f + 6(k + 1) + e``. ``H`` is back only every six cycles, so
+its refusals ``n`` satisfy ``n <= k + 1 + floor(e / 6)``.
+
+If a header was granted in cycle ``f``, its port is neither ``H`` nor older than
+``H``, so ``k <= P - 2``. If none was granted, ``H`` was refused by the reservation
+(the exclusion needs a grant in cycle ``f - 1``, whose port cannot wait in cycle
+``f + 1``). The oldest is then back in ``f + 1`` and granted there, the first step is
+one cycle, and ``n <= k + floor((1 + e) / 6)`` with ``k <= P - 1``. In both cases
+``n <= P - 1`` while fewer than six steps are lengthened, which holds for up to five
+ports. At six to eight ports one more refusal needs six lengthened steps, and the
+count gives ``B <= P``, so at most 8 refusals at eight ports.
+
+The bound is reached. With all ports in phase on one bank, the last of the refused
+headers waits behind every other port and is refused ``P - 1`` times. We take
+``B = P - 1``, 7 at eight ports. The exhaustive check of the arbitration model gives
+``B(P) = P - 1`` at two, three and four ports, the access checker's 120 streams reach 7
+and no more at eight ports, and the arbiter asserts at most 7 refusals in a row for every header in
+every testbench run. That six steps in a row cannot all be lengthened at eight ports
+is not derived here.
+
+The rule leaves the conflict-free mode, the load latency and the stride-0 stream
+with all ports in phase (3,072 cycles) as they are in release 1.1.
 
 Control path
 ~~~~~~~~~~~~

@@ -226,13 +226,20 @@ def conflict_free_accesses(base, stride, first_request, rng, stall):
     return accesses, edge - 1
 
 
-def arbitrated_accesses(base, stride, first_header, rng, stall, limit=20000, exclusion=True):
-    """Headers, round-robin grants with bank exclusion, reissue. None on starvation."""
+def arbitrated_accesses(base, stride, first_header, rng, stall, limit=20000, exclusion=True,
+                        rule="round_robin"):
+    """Headers, grants with bank exclusion, exact reissue. None on starvation.
+
+    rule "round_robin" is release 1.1's arbiter; "oldest_first" is release 1.2's, in
+    which the oldest refused header of a section has priority at its reissue and its
+    bank is reserved in the cycle before.
+    """
     next_k = [0] * vm.PORTS
     header_edge = [first_header] * vm.PORTS
     done_status = [None] * vm.PORTS
     last_port = [vm.PORTS - 1] * vm.PORTS
     last_grant = {}
+    waiting = [{} for _ in range(vm.PORTS)]   # per section: port -> (first refusal, port), bank
     in_arbitration = {}
     accesses = []
     granted_order = [[] for _ in range(vm.PORTS)]
@@ -254,32 +261,47 @@ def arbitrated_accesses(base, stride, first_header, rng, stall, limit=20000, exc
         winners = set()
         for s in range(vm.PORTS):
             candidates = [c for c in headers if c[2] == s]
+            priority = None
+            reserved = None
+            if rule == "oldest_first" and waiting[s]:
+                oldest = min(waiting[s], key=lambda q: waiting[s][q][0])
+                back = waiting[s][oldest][0][0] + 6 * refusals[oldest]
+                if back == edge:
+                    priority = oldest
+                elif back == edge + 1:
+                    reserved = waiting[s][oldest][1]
             if not candidates:
                 continue
             candidates.sort(key=lambda c: (c[0] - last_port[s] - 1) % vm.PORTS)
             excluded = last_grant.get(s)
-            for p, k, section, bank in candidates:
-                if exclusion and excluded == (edge - 1, bank):
-                    continue
+            eligible = [c for c in candidates
+                        if not (exclusion and excluded == (edge - 1, c[3])) and c[3] != reserved]
+            first = [c for c in eligible if c[0] == priority] or eligible[:1]
+            for p, k, section, bank in first:
                 winners.add(p)
                 last_port[s] = p
                 last_grant[s] = (edge, bank)
                 accesses.append((edge + GRANT_TO_ACCESS, section, bank, p))
                 granted_order[p].append(k)
-                break
 
+        # A refused header goes out again exactly six edges after the first; a stalling
+        # lane delays only its next element.
         for p, k, section, bank in headers:
             sent = edge - HEADER_TO_GRANT
             if p in winners:
                 refusals[p] = 0
+                waiting[section].pop(p, None)
                 next_k[p] += 1
                 if next_k[p] == vm.PER_PORT:
                     done_status[p] = sent + HEADER_TO_SLICE_GRANT + 1
                     continue
+                delay = int(rng.integers(1, 6)) if rng.random() < stall else 0
             else:
+                if p not in waiting[section]:
+                    waiting[section][p] = ((edge, p), bank)
                 refusals[p] += 1
                 most_refusals = max(most_refusals, refusals[p])
-            delay = int(rng.integers(1, 6)) if rng.random() < stall else 0
+                delay = 0
             header_edge[p] = sent + HEADER_TO_SLICE_GRANT + 1 + delay
         edge += 1
 
@@ -419,6 +441,36 @@ def run(args):
         failed.append("a junction between modes breaks the bank rule or an arbitrated stream")
     if gaps["cf-arb"] is not None and gaps["cf-arb"] < 3:
         failed.append("an arbitrated access came less than three cycles after a conflict-free one")
+
+    # Wait in the arbitrated mode, for both releases' arbiters. The streams come from a
+    # seed of their own, so that the figures stay the same from run to run.
+    streams = 40
+    bound = vm.PORTS - 1
+    for rule in ("round_robin", "oldest_first"):
+        rng_wait = np.random.default_rng(1)
+        in_phase = arbitrated_accesses(0, 0, 0, rng_wait, 0.0, rule=rule)
+        stalled = [arbitrated_accesses(int(rng_wait.integers(0, vm.WORDS)), 0, 0, rng_wait, 0.02, rule=rule)
+                   for _ in range(streams)]
+        mixed = [arbitrated_accesses(*random_arbitrated(rng_wait), 0, rng_wait,
+                                     float(rng_wait.choice([0.0, 0.1, 0.4])), rule=rule)
+                 for _ in range(streams)]
+        if in_phase is None or None in stalled or None in mixed:
+            failed.append(f"an arbitrated stream starved with the {rule} arbiter")
+            continue
+        worst_stalled = max(run[4] for run in stalled)
+        worst_mixed = max(run[4] for run in mixed)
+        say(f"{rule}: stride 0 in phase {in_phase[1]} cycles, {in_phase[4]} refusals at most;"
+            f" stride 0 with 2% stalls {worst_stalled} refusals at most in {streams} streams;"
+            f" random strides {worst_mixed}")
+        if rule == "oldest_first":
+            if max(in_phase[4], worst_stalled, worst_mixed) > bound:
+                failed.append(f"a request was refused more than {bound} times in a row")
+            if in_phase[1] > 3072:
+                failed.append("the stride-0 stream in phase took more than 3,072 cycles")
+            if not (in_phase[3] and all(run[3] for run in stalled + mixed)):
+                failed.append("an arbitrated stream's elements were granted out of order")
+        elif worst_stalled <= bound:
+            failed.append("the round-robin arbiter stayed within the bound: the measure cannot fail")
 
     # The checker must fail on these
     say("negative checks (each must fail)")
