@@ -28,7 +28,7 @@ ci-mutants:
 
 ci-bench-coverage:
 	@status=0; \
-	for target in bench-slice bench-top coverage-top coverage-slice; do \
+	for target in bench-slice bench-top bench-eco coverage-top coverage-slice; do \
 	  $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(CI_BENCH_JOBS) COVERAGE_JOBS=$(CI_BENCH_JOBS) \
 	  || status=1; \
 	done; \

@@ -1,15 +1,34 @@
 # Sign-off runs. Each partial run gets its own output folder, since a run empties it.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench bench-slice bench-top mutants early-slice early-top signoff
+.PHONY: bench bench-slice bench-top bench-eco mutants early-slice early-top signoff
 
-bench: bench-slice bench-top
+bench: bench-slice bench-top bench-eco
 
 bench-slice:
 	signoff run signoff/vlsu_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_slice
 
 bench-top:
 	signoff run signoff/vlsu.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_top
+
+# The ECO's patched copy of the RTL and the bench
+bench-eco: eco-source
+	signoff run signoff/vlsu_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_eco
+
+# The patched bench must fail on release 1.1's round-robin arbiter, by its own measure of
+# the refusals and not by an assertion, since that arbiter has none on the wait.
+ECO_ROUND_ROBIN := build/eco/src_round_robin
+.PHONY: bench-eco-fails
+bench-eco-fails: eco-source
+	rm -rf $(ECO_ROUND_ROBIN) && cp -r build/eco/src $(ECO_ROUND_ROBIN)
+	cp rtl/vlsu_arbiter.sv $(ECO_ROUND_ROBIN)/rtl/vlsu_arbiter.sv
+	sed -i 's|"build/eco/src/|"$(ECO_ROUND_ROBIN)/|' $(ECO_ROUND_ROBIN)/design.json
+	@if signoff run signoff/vlsu_eco.toml -D source=$(ECO_ROUND_ROBIN) --only design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/bench_eco_fails > build/signoff/bench_eco_fails.log 2>&1; then \
+	  echo "bench-eco-fails: the patched bench passed release 1.1's arbiter"; exit 1; fi
+	@grep -h "refused [0-9]* times in a row, the bound is 7" build/signoff/bench_eco_fails/bench/*.log | head -1 \
+	  || { echo "bench-eco-fails: the bench failed, but not on its measure of the wait"; exit 1; }
+	@grep -h "^FIGURE max_refusals" build/signoff/bench_eco_fails/bench/*.log
 
 mutants:
 	signoff run signoff/vlsu.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_top
