@@ -76,3 +76,38 @@ ECO_PLACE_INPUTS = $(ECO_START) $(ECO_START_SPEF) $(ECO_START_CHAINS) $(ECO_CONE
 eco-place: eco-cones
 	@mkdir -p $(ECO_REPORTS)
 	$(call eco_stage,place,$(ECO_PLACE_INPUTS),$(ECO_STAMPS)/cones.key,$(call eco_run,place))
+
+# ROUTE
+ECO_ROUTE_INPUTS = $(ROOT)/flow/common/session.tcl $(TOP_FLOW_DIR)/util.tcl $(ECO_FLOW_DIR)/route.tcl
+
+.PHONY: eco-route
+eco-route: eco-place
+	$(call eco_stage,route,$(ECO_ROUTE_INPUTS),$(ECO_STAMPS)/place.key,$(call eco_run,route))
+
+# FINAL
+# Fill, supplies, the ECO top's database, DEF, netlist, SDC and extraction, and the list
+# of the cells that the ECO removed and the flops it added, which the sign-off's [frozen]
+# table takes as its exceptions from the committed copy.
+ECO_FINAL_INPUTS = $(ROOT)/flow/common/session.tcl $(ROOT)/flow/common/layout_picture.tcl \
+  $(ROOT)/flow/common/layout_picture.py $(addprefix $(TOP_FLOW_DIR)/,util.tcl clock.tcl) \
+  $(ECO_FLOW_DIR)/final.tcl $(ECO_FLOW_DIR)/frozen_list.py
+ECO_FROZEN_LIST := $(ROOT)/signoff/vlsu_eco.frozen.toml
+
+.PHONY: eco-final
+eco-final: eco-route
+	$(call eco_stage,final,$(ECO_FINAL_INPUTS),$(ECO_STAMPS)/route.key,\
+	  $(call eco_run,final) && python3 $(ECO_FLOW_DIR)/frozen_list.py --removed $(ECO_REPORTS)/removed_cells.txt \
+	  --added $(ECO_REPORTS)/new_flops.txt --out $(ECO_REPORTS)/frozen_except.toml)
+	@cmp -s $(ECO_REPORTS)/frozen_except.toml $(ECO_FROZEN_LIST) || { \
+	  echo "eco-final: this build's removed cells and new flops differ from signoff/vlsu_eco.frozen.toml;"; \
+	  echo "  the list of this build is $(ECO_REPORTS)/frozen_except.toml"; exit 1; }
+
+# GDS
+ECO_GDS_INPUTS = $(SLICE_GDS) $(addprefix $(TOP_FLOW_DIR)/,gds.tcl stream.py)
+
+.PHONY: eco-gds eco
+eco-gds: eco-final
+	$(call eco_stage,gds,$(ECO_GDS_INPUTS),$(ECO_STAMPS)/final.key,$(ECO_ORFS) run \
+	  RUN_SCRIPT=$(TOP_FLOW_DIR)/gds.tcl RUN_LOG_NAME_STEM=eco_gds)
+
+eco: eco-gds

@@ -139,15 +139,19 @@ TOP_BUMPS := $(TOP_WORK)/results/asap7/vlsu/base/bumps.txt
 .PHONY: top-power-sources top-power-check
 top-power-sources: top-floorplan
 	$(PYTHON_EXE) flow/top/power_sources.py $(TOP_BUMPS) > $(TOP_WORK)/power_sources.toml
-	$(PYTHON_EXE) -c "import sys; text = open('signoff/vlsu.toml').read(); head = text[:text.index('[power]')]; \
-	  open('signoff/vlsu.toml', 'w').write(head + open(sys.argv[1]).read())" $(TOP_WORK)/power_sources.toml
+	for file in signoff/vlsu.toml signoff/vlsu_eco.toml; do \
+	  $(PYTHON_EXE) -c "import sys; text = open(sys.argv[2]).read(); head = text[:text.index('[power]')]; \
+	    open(sys.argv[2], 'w').write(head + open(sys.argv[1]).read())" $(TOP_WORK)/power_sources.toml $$file; \
+	done
 
 top-power-check: top-floorplan
 	@$(PYTHON_EXE) flow/top/power_sources.py $(TOP_BUMPS) > $(TOP_WORK)/power_sources.toml
-	@$(PYTHON_EXE) -c "import sys; text = open('signoff/vlsu.toml').read(); \
-	  sys.exit(0 if text[text.index('[power]'):] == open(sys.argv[1]).read() else 'FAIL power sources: signoff/vlsu.toml differs from ' + sys.argv[2] + '; run make top-power-sources')" \
-	  $(TOP_WORK)/power_sources.toml $(TOP_BUMPS)
-	@echo "PASS power sources: signoff/vlsu.toml matches $(TOP_BUMPS)"
+	@for file in signoff/vlsu.toml signoff/vlsu_eco.toml; do \
+	  $(PYTHON_EXE) -c "import sys; text = open(sys.argv[3]).read(); \
+	    sys.exit(0 if text[text.index('[power]'):] == open(sys.argv[1]).read() else 'FAIL power sources: ' + sys.argv[3] + ' differs from ' + sys.argv[2] + '; run make top-power-sources')" \
+	    $(TOP_WORK)/power_sources.toml $(TOP_BUMPS) $$file || exit 1; \
+	  echo "PASS power sources: $$file matches $(TOP_BUMPS)"; \
+	done
 
 # A changed slice view must run the top again from the stage that reads it: the timing
 # views from synthesis, the abstract from the floorplan, the register clock files at the

@@ -33,13 +33,20 @@ bench-eco-fails: eco-source
 mutants:
 	signoff run signoff/vlsu.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_top
 
-# The whole sign-off from the committed files: the slice to its GDS and views, then its
-# sign-off beside the top's build, the top to its GDS with the feed points checked against
-# its floorplan, the top's sign-off, and the project's own checks, the netlist runs and the
-# hand-off views. Every step runs, and the target fails if one of them failed. Both runs
-# write runs/signoff.csv, which make release-check then holds the release runs to.
+# The whole sign-off from the committed files. Release 1.2 is an ECO on the routed top of
+# release 1.1: the slice to its GDS and views, then its sign-off beside the top's build,
+# the release 1.1 top to its GDS with the feed points checked against its floorplan, the
+# ECO on it, the ECO top's sign-off, and the project's own checks, the netlist runs and the
+# hand-off views on the ECO top. Every step runs, and the target fails if one of them
+# failed. Both sign-off runs write runs/signoff.csv, which make release-check then holds
+# the release runs to.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_SLICE_JOBS ?= 4
+
+# The own checks, the netlist runs and the views read the ECO top
+ECO_CHECK_VARS = FLAT_TOP_DIR=$(BUILD)/signoff/vlsu_eco TARGET_BENCH_REPORT=$(BUILD)/signoff/vlsu_eco/report.json \
+  TOP_NETLIST=$(ECO_FINAL)/vlsu.v TOP_SCAN_RECORD=$(ECO_REPORTS)/scan_chains.rpt \
+  VIEWS_ODB_vlsu=$(ECO_FINAL)/vlsu.odb VIEWS_GDS_vlsu=$(ECO_FINAL)/vlsu.gds VIEWS_SIGNOFF_vlsu=$(BUILD)/signoff/vlsu_eco
 
 signoff:
 	@status=0; mkdir -p $(BUILD)/signoff; \
@@ -48,20 +55,21 @@ signoff:
 	slice_run=$$!; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
 	$(MAKE) --no-print-directory top-power-check || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	wait $$slice_run || status=1; tail -3 $(BUILD)/signoff/slice.log; \
-	signoff run signoff/vlsu.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/top.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/signoff/top.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory gatesim || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/vlsu_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/eco.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff/eco.log; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory gatesim $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory views $(ECO_CHECK_VARS) || status=1; \
 	exit $$status
 
-# The release bars at both levels, on the built design and the committed record.
+# The release bars on the slice and the ECO top, on the built design and the committed record.
 .PHONY: release-check
 release-check:
 	@status=0; \
 	signoff run signoff/vlsu_slice.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_slice || status=1; \
-	signoff run signoff/vlsu.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_top || status=1; \
+	signoff run signoff/vlsu_eco.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_eco || status=1; \
 	exit $$status
 
 # Constraints and taps before routing: the slice on its placed database, the top on its

@@ -1,4 +1,5 @@
-include = "signoff/vlsu.limits.toml"
+# The locked limits, and the [frozen] exceptions that the ECO stage lists (generated)
+include = ["signoff/vlsu.limits.toml", "signoff/vlsu_eco.frozen.toml"]
 design = "$source/design.json"
 patience = 4
 
@@ -58,12 +59,12 @@ reason = "a generator would load a wrap increment only for a first element index
 # ECO
 # The routed release 1.1 top is the start. Only the eight arbiters change: their old
 # logic goes, their new logic and flops are placed in their stations, and the new flops
-# join the scan chains and the stations' clock leaves.
+# join the scan chains and the stations' clock leaves. The exceptions, in
+# signoff/vlsu_eco.frozen.toml, name each removed cell and each new flop.
 [frozen]
 start = "build/top/final/vlsu.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_station*/u_arbiter.due*", "u_station*/u_arbiter.order*", "u_station*/u_arbiter.wait_bank*"]
-reason = "release 1.2 replaces the section arbiters' logic as an ECO: the cells of their old fan-in cones are removed and their 60 new flops an arbiter are added as clock sinks; every other cell, clock cell and sink stays where release 1.1 put it"
+reason = "release 1.2 replaces the section arbiters' logic as an ECO: the cells of their old fan-in cones are removed, and their 60 new flops an arbiter are added as clock sinks; every other cell, clock cell and sink stays where release 1.1 put it"
 
 [[goal]]
 figure = "bench_max_refusals"
