@@ -275,6 +275,91 @@ which counts the group's worst setup path from its last cell in the slice, reads
 midpoint in release 1.0, is 397.0 ps late and +11.1 ps early, and their flat hold at FF
 +23.3 ps with no hold cell of the top on them.
 
+Counting an output's share
+--------------------------
+
+Release 1.1's records had two counts of the top's share of a slice output, and they
+disagreed by up to 7 ps: the flat timing log's group line read 310.0 ps for
+``spine_srd_*`` where the per-port table read 304.2 ps against 305. The group line took
+the group's worst setup path and counted from its last cell in the slice; the per-port
+table took the pins' own late arrival and setup slack. At SS a pin's own slack reads up
+to 30 ps above the slack of the worst path through it (``u_slice5`` output driver of
+``spine_preq_arb``: 426.0 against 396.1 ps), since the path's slack carries the clock
+pessimism removal of that path's launch and capture and the pin's does not; the pin's
+count then took that much from the share.
+
+The slice's SDC applies an output's budget as an output delay: a path from a slice
+register to the port must arrive by the cycle less the uncertainty less the budget,
+counted from the slice registers' clock, and the port drives the load that the SDC
+sets. The share that this leaves to the top is the time from the port's driver to the
+capture, less the slack, on one path. Since release 1.2 both tables count it so
+(``scripts/flat_timing.tcl``, PORT SHARES): for each leaf driver of the port and each
+transition, the worst setup path through it gives
+
+    share = cycle - uncertainty - (arrival at the driver - mean late clock of the slice's registers) - slack of that path
+
+and the port's share is the largest of these. The group line is the largest share of
+its ports over all eight placements. An input's late share stays its latest arrival at
+its leaf pins less the same mean, and its early share the earliest arrival less the
+mean early clock.
+
+Flat timing with this count (``make flat-timing``, mode ``func`` at SS) on the build of
+release 1.1 made on the machine of the release 1.2 record (AMD EPYC with AVX2 and no
+AVX-512; slice setup +7.212 ps, top +5.9 ps) gives each group's largest share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - budget, late (ps)
+     - top's share at SS (ps)
+     - slice
+   * - ``spine_sreq_*``
+     - 305
+     - 235.9
+     - ``u_slice6``
+   * - ``spine_prd_*``
+     - 244
+     - 203.3
+     - ``u_slice1``
+   * - ``spine_ctl_*``
+     - 260
+     - 164.2
+     - ``u_slice7``
+   * - ``rst_n``, ``slice_id``
+     - 244
+     - 174.1
+     - ``u_slice7``
+   * - ``spine_preq_*``
+     - 265
+     - 271.3, over
+     - ``u_slice5``
+   * - ``spine_srd_*``
+     - 305
+     - 300.0
+     - ``u_slice6``
+   * - ``spine_sts_*``
+     - 244
+     - 120.3
+     - ``u_slice6``
+   * - lane inputs
+     - 470
+     - 398.9
+     - ``u_slice7``
+   * - lane outputs
+     - 391
+     - 390.3
+     - ``u_slice1``
+
+So counted, release 1.1 as built on that machine has ``spine_preq_*`` 6.3 ps over its
+budget: from ``u_slice5``'s ``spine_preq_arb`` through the station's ``_1318_``
+(INVx1, RVT), ``_1326_`` (AND4x1, SLVT) and ``_1328_`` (AND3x1, RVT) into
+``src_direct[2]``, with 396.1 ps of flat slack. The ECO's budget step swaps such station
+cells to SLVT (record of release 1.2); whether the ECO top holds every group inside its
+budget was not measured, since the ECO top was not routed. With the path search, the
+func session at SS took 2,760 s against 220 s for the shift sessions, and sets the time
+of ``make own-checks``.
+
 Scan shift
 ----------
 

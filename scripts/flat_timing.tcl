@@ -270,12 +270,77 @@ if {$clocks eq "propagated"} {
   report_clock_skew > $out/clock_skew.txt
 }
 
+# PORT SHARES
+# The top's share of a slice port, counted as the slice's SDC applies its budget at the
+# port. For an input it is the latest arrival at the port's leaf pins against the slice
+# registers' mean late arrival. For an output it is the time from the port's driver to
+# the capture, less the slack, against the same mean: the cycle less the uncertainty,
+# the driver's arrival above the mean and the slack, all from one path, whose slack
+# carries the clock pessimism removal. The pins' own slacks do not serve: at SS they read
+# up to 30 ps above the slack of the path through them (u_slice5/output345/Y, 426.0
+# against 396.1 ps), which would take that much from the share. The worst path of each
+# transition through a driver has its earliest required time, since every such path
+# leaves the driver at its latest arrival.
+proc port_leaves {slice hpin} {
+  set name [get_full_name $hpin]
+  set direction [get_property $hpin direction]
+  set leaves {}
+  set inner [get_nets -quiet $name]
+  if {![llength $inner]} {
+    return {}
+  }
+  foreach pin [get_pins -quiet -of_objects $inner] {
+    if {[get_property $pin is_hierarchical]} continue
+    if {[string first $slice/ [get_full_name $pin]] != 0} continue
+    if {[get_property $pin direction] eq $direction} {
+      lappend leaves $pin
+    }
+  }
+  return $leaves
+}
+
+# Each port's share is searched once and kept for both tables.
+set ::share_memo [dict create]
+
+proc late_share {leaves direction mean_late} {
+  global period uncertainty
+  set key [list [lmap pin $leaves {get_full_name $pin}] $direction $mean_late]
+  if {[dict exists $::share_memo $key]} {
+    return [dict get $::share_memo $key]
+  }
+  set values {}
+  foreach pin $leaves {
+    if {$direction eq "input"} {
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          lappend values [expr {$arrival - $mean_late}]
+        }
+      }
+      continue
+    }
+    set name [get_full_name $pin]
+    foreach through {-rise_through -fall_through} {
+      set path [lindex [find_timing_paths $through $pin -path_delay max -group_path_count 1] 0]
+      if {$path eq ""} continue
+      set slack [get_property $path slack]
+      foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq $name} {
+          lappend values [expr {$period - $uncertainty - ([get_property $point arrival] - $mean_late) - $slack}]
+          break
+        }
+      }
+    }
+  }
+  set share [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
+  dict set ::share_memo $key $share
+  return $share
+}
+
 # PORT GROUPS
-# For the worst setup path through each group of slice pins, the top's share is the time
-# outside the slice counted as the slice's budgets count it in a setup check: from the
-# mean late clock arrival at the slice's registers to its first cell for inputs, and from
-# its last cell to the capture less the slack for outputs. Set against the late budget of
-# the slice's mission constraints, it shows which side of a port holds the margin.
+# The worst setup path through each group of slice pins, and the group's largest late
+# share. Set against the late budget of the slice's mission constraints, the share shows
+# which side of a port holds the margin.
 set groups {
   spine_sreq {spine_sreq_*} in 305
   spine_prd {spine_prd_*} in 244
@@ -331,10 +396,24 @@ if {$mode eq "func"} {
       fail "port group $group: the worst path does not cross from the top into a slice or back"
       continue
     }
-    if {$direction eq "in"} {
-      set share [expr {$arrival - [dict get $late_means $slice]}]
-    } else {
-      set share [expr {$period - $uncertainty - ($arrival - [dict get $late_means $slice]) - $setup_slack}]
+    # The group's share is the largest of its ports' shares in every placement, counted
+    # as the port table counts them. The worst path names the group's closest pair.
+    set share ""
+    foreach candidate $slices {
+      foreach pattern $patterns {
+        foreach hpin [get_pins -quiet $candidate/$pattern] {
+          set value [late_share [port_leaves $candidate $hpin] [get_property $hpin direction] \
+            [dict get $late_means $candidate]]
+          if {$value ne "" && ($share eq "" || $value > $share)} {
+            set share $value
+            set slice $candidate
+          }
+        }
+      }
+    }
+    if {$share eq ""} {
+      fail "port group $group: no port of the group has a share"
+      continue
     }
     puts $table [join [list $group [ps $setup_slack] $hold_slack $slice [ps $share] $budget $start $end] "\t"]
     puts $summary "port_${group}_setup_ps [ps $setup_slack]"
@@ -347,11 +426,10 @@ if {$mode eq "func"} {
 }
 # PORT SLACKS
 # Each slice port bit in every placement, seen at its leaf pins inside the slice: the port
-# buffer's input for an input, the driver for an output. The shares are the time outside
-# the slice against the slice's mean clock arrival, as the budgets count it: the late
-# share from the mean late arrival, the early share from the mean early arrival. Release
-# 1.0's records counted both from the midpoint, which put half the early-to-late spread
-# of the slice's clock (38 ps at SS, 23 ps at FF) into every share.
+# buffer's input for an input, the driver for an output. The late share is counted as in
+# PORT SHARES, the early share of an input from the mean early arrival. Release 1.0's
+# records counted both from the midpoint, which put half the early-to-late spread of the
+# slice's clock (38 ps at SS, 23 ps at FF) into every share.
 proc pin_figure {pins property pick} {
   set values {}
   foreach pin $pins {
@@ -397,18 +475,7 @@ if {$mode eq "func"} {
       set name [get_full_name $hpin]
       set port [string range $name [string length $slice/] end]
       set direction [get_property $hpin direction]
-      set inner [get_nets -quiet $name]
-      set leaves {}
-      if {[llength $inner]} {
-        foreach pin [get_pins -quiet -of_objects $inner] {
-          if {[get_property $pin is_hierarchical]} continue
-          if {[string first $slice/ [get_full_name $pin]] != 0} continue
-          set pin_direction [get_property $pin direction]
-          if {($direction eq "input" && $pin_direction eq "input") || ($direction eq "output" && $pin_direction eq "output")} {
-            lappend leaves $pin
-          }
-        }
-      }
+      set leaves [port_leaves $slice $hpin]
       if {![llength $leaves]} {
         puts $table "$slice\t$port\t$direction\tnone\tnone\tnone\tnone"
         continue
@@ -417,12 +484,12 @@ if {$mode eq "func"} {
       dict lappend buses $bus {*}$leaves
       set setup [pin_slack $leaves max]
       set hold [pin_slack $leaves min]
-      set late [pin_figure $leaves arrival_max max]
       set early [pin_figure $leaves arrival_min min]
       set share_max none
       set share_min none
-      if {$late ne "" && $setup ne ""} {
-        set share_max [ps [expr {$direction eq "input" ? $late - $mean_late : $period - $uncertainty - ($late - $mean_late) - $setup}]]
+      set late_value [late_share $leaves $direction $mean_late]
+      if {$late_value ne ""} {
+        set share_max [ps $late_value]
       }
       if {$early ne "" && $direction eq "input"} {
         set share_min [ps [expr {$early - $mean_early}]]
