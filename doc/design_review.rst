@@ -277,3 +277,84 @@ before it was built.
        run, release 1.1: clock slew 39.8 ps in sign-off, and setup into the SRAMs at SS
        +10.7 ps on sign-off's extraction (``u_bank0_macro1``, ``wd_in[50]``; read by a
        session set up as ``make lane-inputs`` sets up its own).
+
+Release 1.2
+-----------
+
+The plan of release 1.2 bounds the wait in the section arbiters and makes the change as
+an ECO on the routed top of release 1.1. It was reviewed the same way before any change,
+with a short model of the rule and a scratch run of sign-off's design check, and each
+finding below changed the plan before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 9 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - Headers refused in one cycle are equally old, and with all ports in phase seven
+       are refused at once. With the oldest chosen round robin among them, ports 0 and
+       1 on bank 0 and port 3 on bank 1: port 0 wins, and five cycles later bank 0 is
+       reserved for port 1 while port 2's fresh header wins bank 1. In the next cycle
+       the oldest after the pointer is port 3, which the exclusion refuses, and port 0
+       wins bank 0 over port 1. Ports 0 and 2 streaming starve 1 and 3 (41 refusals at
+       four ports in the review's model).
+     - serious
+     - Refused headers are ordered by the cycle of their first refusal and then by port
+       number, an order that never changes while they wait (specification, Release
+       1.2). The oldest can still be refused once by the exclusion after the previous
+       oldest's grant on its bank.
+     - ``make model-priority``: the rule holds at most 1, 2 and 3 refusals at two,
+       three and four ports, and the round-robin tie-break (FAULT 1) fails the bound at
+       four ports with ports 0 and 2 starving 1 and 3. The arbiter asserts at most 7
+       refusals for every header in every bench run.
+   * - DR-19
+     - Grants never leave ``vlsu``, and sign-off's design check fails a bench that
+       reaches inside the design. A store's refusals show at no lane, a stall cannot be
+       told from a refusal, and mutant runs leave assertions out, so a mutant that
+       disables the priority only slows grants and survives.
+     - serious
+     - The bound is asserted in ``vlsu_arbiter`` for every header. The bench measures
+       it on load lanes that do not stall in a stream, whose elements arrive exactly
+       6 x (refusals + 1) cycles apart with credits held, rotates the stalling lanes
+       between groups of streams, prints ``FIGURE max_refusals`` and fails above 7.
+     - The patched bench's ``test=arbitrated`` run: 7 refusals at most on release 1.2,
+       18 on release 1.1's arbiter (``make bench-eco-fails``), 16 and 11 on the arbiter
+       without the priority and without the reservation, built without assertions.
+       The mutants of the ECO's configuration (record of release 1.2).
+   * - DR-20
+     - design.json lists twelve bench runs, the most that sign-off allows, and a copy
+       with a thirteenth failed ``bench/runs``.
+     - serious
+     - No run is added. The stride-0 streams with stalling lanes join the existing
+       arbitrated run of the patched bench.
+     - ``make bench-eco`` (``signoff run signoff/vlsu_eco.toml --only
+       lock,design,bench``, in CI): design 14 items and bench 15 items pass with the
+       twelve runs, ``bench_max_refusals`` 7.
+   * - DR-21
+     - The worst case grows with the ports (B = P - 1). A stripped model of the rule
+       reached 119, 3,586 and 155,629 states at two, three and four ports, about
+       10^11 at eight, and a model that runs past five minutes is cut.
+     - moderate
+     - The rule is checked exhaustively at two to four ports. The eight-port bound is
+       derived in the specification (Wait bound) and covered by the assertion.
+     - ``make model-priority``: 178, 5,349 and 230,788 states, each under 6 s. The
+       derivation gives at most 8 refusals at eight ports and P - 1 up to five ports;
+       the bench and the assertion hold every run to 7, which all ports in phase reach.
+   * - DR-22
+     - The top's 3,471 flops are stitched into four strip chains of 867 or 868, each
+       the full die height, and the floorplan check fails a chain over 1,000. The ports
+       are frozen, so no chain can be added. The rule's state was estimated at 56 to 87
+       flops an arbiter, 450 to 700 in all, against 529 of room.
+     - moderate
+     - At most 60 new flops an arbiter. Each new flop joins the chain of the strip in
+       which it is placed, and the ECO checks every chain at 1,000 or fewer.
+     - The arbiter has 60 new flops (``due``, ``order``, ``wait_bank``; specification,
+       Release 1.2). The ECO's place stage checks every chain at 1,000 or fewer and found 990, 990, 991 and
+       990 flops with the 480 new flops joined (record of release 1.2, first runs of the
+       ECO stage). The chains of a routed ECO top were not traced in gatesim: the ECO's
+       route was not reached.

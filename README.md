@@ -39,6 +39,49 @@ and `make own-checks-fails` then passed on the build of ccd5d8f.
 **Release 1.1 is commit ccd5d8f**, signed off at both levels. Release 1.0 (edd50f8)
 stays buildable from its commit.
 
+### Release 1.2, in progress
+
+Release 1.2 bounds the wait in the arbitrated mode: each section arbiter grants the
+oldest refused header first and reserves its bank in the cycle before its reissue, so
+that a request is refused at most 7 times in a row (doc/spec.rst, Arbitrated requests).
+It is made as an ECO on the routed top of release 1.1 (runs/release_1_2.rst). It is
+**not released**: no clean `make signoff` of it has run, and the ECO stage has not yet
+reached a routed top.
+
+- Done: the rule in the specification, with the wait bound derived (at most 8 at eight
+  ports, 7 taken and reached); the Murphi check of the rule at two, three and four ports
+  (`make model-priority`, 46 s), which fails with the round-robin tie-break and five
+  other faults; the RTL patch eco/vlsu_arbiter.patch (60 new flops an arbiter) and the
+  bench patch eco/bench.patch; `make bench-eco` passes lock, design and bench on the
+  patched copy with `bench_max_refusals` 7, and `make bench-eco-fails` sees the patched
+  bench fail release 1.1's arbiter at 18 refusals in a row (both on this session's
+  machine).
+- The ECO's stages (`make eco`, mk/eco.mk, flow/eco/): synthesis of the patched top,
+  the arbiters' cones taken by query, the edit (4,867 cells added, 480 of them flops,
+  1,104 removed), placement in the stations with every other cell locked, the new flops
+  joined to their strips' chains (990, 990, 991 and 990 flops, at most 1,000), the
+  clock from each station's nearest free leaf, hold repair of the changed nets and a
+  budget step on the slice outputs, then route, fill, outputs and GDS. Its incremental
+  global route did not end in this session (over an hour on one thread, stopped), so
+  the route, final and GDS stages have not run, and the ECO top's sign-off
+  (`signoff/vlsu_eco.toml`), own checks, gatesim and views have not run.
+- `make signoff` now builds release 1.1's slice and top, applies the ECO, and runs the
+  slice's sign-off and the ECO top's, then the own checks, gatesim and views on the ECO
+  top; `make release-check` applies the release bars to `vlsu_slice` and `vlsu_eco`.
+  Until the ECO stage routes, `make signoff` fails at `make eco`.
+
+Builds differ between hosts. Two builds of one commit on two hosts of this workplace
+gave two slices: every stage up to the power grid is the same, and the slice's
+placement first differs in its mirroring step (DPL-0020, 6,112 against 6,113
+instances mirrored), which turns one store-queue flop; every later stage differs from
+there (runs/release_1_2.rst, Two hosts, two slices). Each host repeats its own build
+byte for byte at the pinned thread counts, and no setting of the step fixes it. The
+slice passes sign-off with both outcomes (setup +7.212 ps SS and hold +4.081 ps FF on
+AMD EPYC with AVX2 and no AVX-512, this session's machine and the one before it; +6.4 /
++4.6 ps on the host of the tenth run, which was not named), so a release is held to a
+clean `make signoff` on the host that runs it, and each run record names its host
+(`scripts/host.sh`).
+
 ### Releases
 
 | release | commit | what changed | sign-off run |
@@ -85,6 +128,7 @@ build of ccd5d8f.
 | channels between slices | at most 12 um | 7.34 um | top run 22 |
 | conflict-free stream | 64 cycles | 64 | sign-off bench, top run 22 |
 | load latency to the lane's capture | at most 11 cycles | 9 | sign-off bench, top run 22 |
+| arbitrated wait (release 1.2) | at most 7 refusals in a row | 7 with the patched arbiter, 18 with release 1.1's (`make bench-eco`, `make bench-eco-fails`) | patched copy, this commit; not yet on an ECO top |
 | coverage | 90% of lines and branches | 4 of 4 items at both levels | `make coverage` at b564b09 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` at b564b09 |
 | SLVT share | at most 35% | slice 7.8%, top 25.7%, 10.6% in all | top run 22 with the slice's tenth run |
@@ -121,12 +165,18 @@ Open:
 - The flow does not repeat from one machine to the next: 6b0a175 gave a different
   slice on the replacement machine (hold at FF 3.0 ps inside the slice against 4.1 ps,
   flat hold -7.4 ps against +0.3 ps). On one machine it repeats byte for byte
-  (runs/release_1_1.rst).
-- The top's flow does not hold the slice's output budgets: `spine_srd_*` takes 304.2 of
-  305 ps and `spine_preq_*` 260.0 of 265 ps in release 1.1, and took 305.8 and 277.7 ps in
-  the second build of 6b0a175. The flat timing log's group line reads 310.0 ps for
-  `spine_srd_*` on release 1.1; which of its two counts matches the budget as the timer
-  applies it to an output was not settled.
+  (runs/release_1_1.rst). The first differing stage is the slice's placement, at its
+  mirroring step, with no setting that fixes it (runs/release_1_2.rst).
+- The top's flow does not hold the slice's output budgets. The count is settled (doc/budgets.rst,
+  Counting an output's share: from the worst path through each leaf driver, in both
+  tables), and so counted, release 1.1 as built on AMD EPYC with AVX2 has
+  `spine_preq_*` at 271.3 of 265 ps (over) and `spine_srd_*` at 300.0 of 305 ps
+  (runs/release_1_2.rst). The ECO's budget step swaps the station cells on such paths
+  to SLVT; the ECO top was not routed, so it is not measured.
+- Release 1.2 (above): no routed ECO top, hence no ECO sign-off, flat timing, gatesim
+  or views of it; the eight-port wait bound 7 is derived and reached, not proved; the
+  new arbiter's one surviving mutant (`vlsu_arbiter.sv:47`) is taken as equivalent and
+  not proved; the settled count makes flat timing's func session at SS take 46 minutes.
 - The swap stages' own sessions lose the parasitics of swapped cells' nets, so their
   timing after the general swaps is read from the final stage's extraction instead (the
   slice's lane-input rounds read the extraction again after each round).
@@ -157,7 +207,8 @@ The whole sign-off from the committed files:
 
 It builds the slice to its GDS and views (`make slice-final`), runs the slice's sign-off
 beside the top's build (`make top-gds`), checks the top's feed points against its
-floorplan (`make top-power-check`), runs the top's sign-off, then the project's own
+floorplan (`make top-power-check`), applies release 1.2's ECO to the routed top (`make
+eco`) and runs the ECO top's sign-off (`signoff/vlsu_eco.toml`), then the project's own
 checks (`make own-checks`: flat timing of both levels with the mission risks, and the
 targets), the netlist simulations (`make gatesim`) and the hand-off views (`make
 views`). Both sign-off runs write runs/signoff.csv; `make release-check` then applies
@@ -168,7 +219,9 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run` |
-| `make model` | the exhaustive access-order check and both Murphi models |
+| `make model` | the exhaustive access-order check and the Murphi models (`make model-priority`: release 1.2's rule) |
+| `make bench-eco`, `make bench-eco-fails` | the patched copy's lock, design and bench; the patched bench failing release 1.1's arbiter |
+| `make eco` | release 1.2's ECO on the routed release 1.1 top (stages `eco-source` to `eco-gds`) |
 | `make slice-place`, `make top-place` | the flows through placement |
 | `make slice-swap`, `make top-swap` | threshold voltage swaps on the routed level |
 | `make flat-budgets` | the budget table's figures and the generated per-port table |
