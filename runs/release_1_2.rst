@@ -57,7 +57,7 @@ for release 1.2, so the difference stays. The README says so, and each release i
 to a clean ``make signoff`` on the host that runs it: the slice passes with both
 outcomes, and the margins below are read on the slice that this host builds.
 
-This session's machine replaced that host and is of the same kind (AMD EPYC, 15 cores,
+The machine of this record replaced that host and is of the same kind (AMD EPYC, 15 cores,
 avx avx2 fma sse4_2, no AVX-512). Its build of the slice from an empty ``build/`` gave
 the same databases as the host before it, byte for byte, from the placement on
 (3_place.odb a417432740044886, 4_1_tree.odb 6b65e7c3d16b797c, 4_cts.odb
@@ -177,7 +177,7 @@ registers and its own) and the edit, placement, scan, clock and repair stage
 
 The incremental global route that closes the stage (``global_route
 -end_incremental``) did not end: it ran for over 75 minutes on one thread and was
-stopped, so this session has no routed ECO top, no ECO sign-off, no own checks, netlist
+stopped, so this record has no routed ECO top, no ECO sign-off, no own checks, netlist
 runs or views on it, and no build of release 1.2. A stack trace of the running tool,
 taken once after 65 minutes, stood in FastRoute's maze routing (``mazeRouteMSMD`` under
 ``GlobalRouter::endIncremental``), the step that reroutes nets while overflow remains;
@@ -197,7 +197,7 @@ Counting an output's share). ``make flat-timing`` on this machine's build of rel
 ``spine_preq_*`` 271.3 of 265 ps (``u_slice5``, over), ``spine_srd_*`` 300.0 of 305,
 ``spine_sts_*`` 120.3 of 244, lane outputs 390.3 of 391, lane inputs 398.9 of 470. The
 func session at SS took 2,760 s, the shift sessions 214 and 220 s; the func session at
-FF had not finished when it was stopped at the end of the session (no result).
+FF had not finished when it was stopped with the other runs (no result).
 
 Open
 ----

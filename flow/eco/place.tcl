@@ -66,7 +66,7 @@ proc eco_chain {bit} {
   return $chain
 }
 
-# HELPERS
+# PROCEDURES
 proc eco_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

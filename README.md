@@ -54,15 +54,15 @@ reached a routed top.
   other faults; the RTL patch eco/vlsu_arbiter.patch (60 new flops an arbiter) and the
   bench patch eco/bench.patch; `make bench-eco` passes lock, design and bench on the
   patched copy with `bench_max_refusals` 7, and `make bench-eco-fails` sees the patched
-  bench fail release 1.1's arbiter at 18 refusals in a row (both on this session's
-  machine).
+  bench fail release 1.1's arbiter at 18 refusals in a row (both on the machine of
+  the release 1.2 record).
 - The ECO's stages (`make eco`, mk/eco.mk, flow/eco/): synthesis of the patched top,
   the arbiters' cones taken by query, the edit (4,867 cells added, 480 of them flops,
   1,104 removed), placement in the stations with every other cell locked, the new flops
   joined to their strips' chains (990, 990, 991 and 990 flops, at most 1,000), the
   clock from each station's nearest free leaf, hold repair of the changed nets and a
   budget step on the slice outputs, then route, fill, outputs and GDS. Its incremental
-  global route did not end in this session (over an hour on one thread, stopped), so
+  global route did not end (about two hours on one thread, stopped), so
   the route, final and GDS stages have not run, and the ECO top's sign-off
   (`signoff/vlsu_eco.toml`), own checks, gatesim and views have not run.
 - `make signoff` now builds release 1.1's slice and top, applies the ECO, and runs the
@@ -77,7 +77,7 @@ instances mirrored), which turns one store-queue flop; every later stage differs
 there (runs/release_1_2.rst, Two hosts, two slices). Each host repeats its own build
 byte for byte at the pinned thread counts, and no setting of the step fixes it. The
 slice passes sign-off with both outcomes (setup +7.212 ps SS and hold +4.081 ps FF on
-AMD EPYC with AVX2 and no AVX-512, this session's machine and the one before it; +6.4 /
+AMD EPYC with AVX2 and no AVX-512, the machine of the release 1.2 record and the one before it; +6.4 /
 +4.6 ps on the host of the tenth run, which was not named), so a release is held to a
 clean `make signoff` on the host that runs it, and each run record names its host
 (`scripts/host.sh`).
