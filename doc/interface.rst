@@ -102,7 +102,8 @@ Command link
 ------------
 
 The vector sequencer sends one 64-bit packet per transfer. Bits 63 to 60 give the
-packet's kind.
+packet's kind. The sequencer may lower ``cmd_valid`` or change ``cmd_data`` before the
+packet is taken.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +130,8 @@ used modulo 8192, so a stride of -1 is ``13'h1fff``. Addresses wrap past 8191.
 A stream runs conflict-free when its stride ``S`` (modulo 8192) is an odd multiple
 of 1, 2, 4, 8, 16 or 32. It runs in the arbitrated mode when ``S`` is 0, when
 ``S`` is a multiple of 64, or when ``force_arbitrated`` is set. The mode changes
-only the timing: the data moved is the same.
+only the timing: the data moved is the same, except which element a store keeps where
+two of its elements meet on one address (Where requests meet).
 
 Configuration registers
 -----------------------
@@ -172,9 +174,9 @@ credit, and each delivery uses one. The lane returns a slot by a one-cycle pulse
 
 Credits start from zero at the end of reset. After ``flush`` falls, the lane returns
 each of its free slots as a credit. The slice can count up to 63 credits. A credit pulse
-sampled at one edge can be used for a delivery at the third edge after it at the
-earliest. Every element of a load stream reaches its lane before any element of a later
-load stream.
+sampled at one edge can raise ``ld_valid`` after the second edge after it at the
+earliest (the lane captures at the third). Every element of a load stream reaches its
+lane before any element of a later load stream.
 
 Stores
 ~~~~~~
@@ -228,8 +230,15 @@ at the same edge. At power-up ``rst_n`` must be held low for at least 16 cycles.
    * - ``R`` (at least 3 + 16, and 3 cycles after ``rst_n`` is sampled high, whichever is later)
      - the internal reset falls everywhere
    * - ``R + 1``
-     - the logic runs again; ``lane<i>_flush`` is low after this edge, and
-       ``cmd_ready`` can rise
+     - the logic runs again; ``lane<i>_flush`` is low and ``cmd_ready`` is high after
+       this edge
+
+A low sample of ``rst_n`` at edge ``R - 2`` or later begins a new reset with that edge
+as its edge 0, so ``lane<i>_flush`` falls for one to three cycles between the two
+resets while ``cmd_ready`` stays low, and credits returned in that gap are dropped by
+the second reset; a low sample before edge ``R - 2`` belongs to the running reset,
+which then ends at edge 19 or 3 cycles after ``rst_n`` is next sampled high,
+whichever is later, with no new 16-cycle stretch.
 
 While in reset ``cmd_ready`` and every ``st_ready`` are low, ``ld_valid`` and
 ``st_req_valid`` are low, and ``ld_credit`` and ``st_valid`` are ignored. The memory
@@ -264,7 +273,8 @@ A conflict-free stream's first requests go out together in every port, and each
 later step follows one cycle after the previous one unless the block holds its
 steps. Back-to-back conflict-free streams continue the step sequence with no gap, for
 stores as long as every lane answers a store request within ``store_request_limit - 2``
-cycles (6 at the reset value).
+cycles and at most 10 cycles (6 at the reset value), except a store after a load, whose
+requests wait as stated under Stores.
 An arbitrated stream issues each port's elements in element order, with one request
 outstanding per port.
 
@@ -289,8 +299,8 @@ Where requests meet
      - the section's arbiter grants one request per cycle and the other port
        issues its request again; the order is free. Release 1.2 refuses a request
        at most 7 times in a row (the oldest refused request first, specification,
-       Wait bound), so a load lane that holds its credits receives consecutive
-       arbitrated elements at most 48 cycles apart; release 1.1 has no bound
+       Wait bound), so a load lane whose slice is never out of credits receives
+       consecutive arbitrated elements at most 48 cycles apart; release 1.1 has no bound
    * - a store after a load into the same lane
      - the store's requests wait until the lane has received all of the load's
        elements
