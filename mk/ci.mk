@@ -1,18 +1,26 @@
 # What CI runs on every landing. The steps run side by side, each runs to its end, and CI
-# fails if any of them failed.
-.PHONY: ci ci-steps ci-function ci-mutants ci-bench-coverage ci-model ci-slice ci-early ci-early-top
+# fails if any of them failed. The function checks, mutants, coverage and the early
+# sign-off run on release 1.1's configuration (signoff/vlsu.toml), on the ECO's
+# (signoff/vlsu_eco.toml, the patched copy whose arbiter is release 1.2's) and on the
+# slice's.
+.PHONY: ci ci-steps ci-function ci-mutants-top ci-mutants-eco ci-bench-coverage ci-model \
+  ci-slice ci-early ci-early-top ci-early-eco
 
 # THREADS
-# CI has 15 cores. The slice's flow, its checks and the top's synthesis are mostly
-# single-threaded and bound the run, so the mutants take the largest share. The counts
-# below never add up to more than 15 at one time.
-CI_STEPS := 4
-CI_MUTANT_JOBS := 6
+# CI has 15 cores. The slice's flow, its checks and the tops' synthesis are mostly
+# single-threaded and bound the run, so the two mutant runs take the largest share. The
+# counts below never add up to more than 15 at one time while the mutants run: 5 + 5
+# mutant jobs, 3 bench jobs and the slice's flow on 3 threads, with the model's sample
+# before the slice's flow starts and the early runs after the bench and coverage end.
+CI_STEPS := 5
+CI_MUTANT_JOBS := 5
 CI_BENCH_JOBS := 3
 CI_FLOW_THREADS := 3
 CI_EARLY_JOBS := 3
 
+# The ECO's patched copy is written once, before the steps that read it run side by side.
 ci:
+	$(MAKE) --no-print-directory eco-source
 	$(MAKE) --no-print-directory -k -j $(CI_STEPS) --output-sync=target ci-steps \
 	  SLICE_THREADS=$(CI_FLOW_THREADS) TOP_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_EARLY_JOBS) \
 	  MODEL_THREADS=1
@@ -21,14 +29,18 @@ ci:
 ci-steps: ci-function ci-model ci-slice ci-early
 
 # FUNCTION
-ci-function: ci-mutants ci-bench-coverage
+ci-function: ci-mutants-top ci-mutants-eco ci-bench-coverage
 
-ci-mutants:
-	$(MAKE) --no-print-directory mutants SIGNOFF_JOBS=$(CI_MUTANT_JOBS)
+ci-mutants-top:
+	$(MAKE) --no-print-directory mutants-top SIGNOFF_JOBS=$(CI_MUTANT_JOBS)
+
+ci-mutants-eco:
+	$(MAKE) --no-print-directory mutants-eco SIGNOFF_JOBS=$(CI_MUTANT_JOBS)
 
 ci-bench-coverage:
 	@status=0; \
-	for target in bench-slice bench-top bench-eco coverage-top coverage-slice; do \
+	for target in bench-slice bench-top bench-eco coverage-top coverage-slice coverage-eco \
+	  arbiter-mutant-proof arbiter-mutant-proof-fails; do \
 	  $(MAKE) --no-print-directory $$target SIGNOFF_JOBS=$(CI_BENCH_JOBS) COVERAGE_JOBS=$(CI_BENCH_JOBS) \
 	  || status=1; \
 	done; \
@@ -40,8 +52,11 @@ ci-model: model-sample
 # SLICE AND EARLY SIGN-OFF
 ci-slice: slice-ci
 
-ci-early: early-slice ci-early-top
+ci-early: early-slice ci-early-top ci-early-eco
 
-# The top's synthesis reads the placed slice's timing views, which slice-place writes.
+# The tops' synthesis reads the placed slice's timing views, which slice-place writes.
 ci-early-top: slice-place
 	$(MAKE) --no-print-directory early-top
+
+ci-early-eco: slice-place
+	$(MAKE) --no-print-directory early-eco

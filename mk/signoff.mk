@@ -1,7 +1,8 @@
 # Sign-off runs. Each partial run gets its own output folder, since a run empties it.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench bench-slice bench-top bench-eco mutants early-slice early-top signoff
+.PHONY: bench bench-slice bench-top bench-eco mutants mutants-top mutants-eco early-slice early-top \
+  early-eco signoff
 
 bench: bench-slice bench-top bench-eco
 
@@ -30,8 +31,15 @@ bench-eco-fails: eco-source
 	  || { echo "bench-eco-fails: the bench failed, but not on its measure of the wait"; exit 1; }
 	@grep -h "^FIGURE max_refusals" build/signoff/bench_eco_fails/bench/*.log
 
-mutants:
+# The mutants of the top's bench on release 1.1's RTL, and on the ECO's patched copy, whose
+# arbiter is release 1.2's. The slice's modules are drawn in both, since the top holds them.
+mutants: mutants-top mutants-eco
+
+mutants-top:
 	signoff run signoff/vlsu.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_top
+
+mutants-eco: eco-source
+	signoff run signoff/vlsu_eco.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_eco
 
 # The whole sign-off from the committed files. Release 1.2 is an ECO on the routed top of
 # release 1.1: the slice to its GDS and views, then its sign-off beside the top's build,
@@ -79,3 +87,7 @@ early-slice: slice-place
 
 early-top: top-synth
 	signoff run signoff/vlsu.toml --early build/top/results/asap7/vlsu/base/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/early_top
+
+# The ECO's patched top, synthesized as the top is
+early-eco: eco-synth
+	signoff run signoff/vlsu_eco.toml --early $(ECO_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/early_eco
