@@ -29,7 +29,7 @@ slice's mean clock arrival, for an output the cycle less the uncertainty, the sl
 part and the slack. The figures below are the worst over all bits of a group and all
 eight placements, in the mode ``func``.
 
-We moved a budget only where the top's measured share came within 10 ps of it or over
+A budget moved only where the top's measured share came within 10 ps of it or over
 it. The new late budget is the measured share plus about 20 ps, rounded, for the change
 of outline and the run-to-run spread. The lane inputs are the exception: 20 ps would
 leave the slice 3 ps, so they get 470 ps, 8 ps over the measured share. A budget with

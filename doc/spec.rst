@@ -314,7 +314,7 @@ refused, so it needs no reset: a pair with a port that does not wait is never re
 Wait bound
 ^^^^^^^^^^
 
-We count the refusals in a row of one header ``H`` with ``P`` ports on the section.
+This section counts the refusals in a row of one header ``H`` with ``P`` ports on the section.
 Let ``H`` be first refused in cycle ``f``. Headers refused later join behind ``H``, so
 only the headers older than ``H`` in cycle ``f + 1`` can delay it, and each of them
 is granted once before ``H`` or leaves earlier through the round robin.
@@ -344,8 +344,8 @@ ports. At six to eight ports one more refusal needs six lengthened steps, and th
 count gives ``B <= P``, so at most 8 refusals at eight ports.
 
 The bound is reached. With all ports in phase on one bank, the last of the refused
-headers waits behind every other port and is refused ``P - 1`` times. We take
-``B = P - 1``, 7 at eight ports. The exhaustive check of the arbitration model gives
+headers waits behind every other port and is refused ``P - 1`` times. The specification
+takes ``B = P - 1``, 7 at eight ports. The exhaustive check of the arbitration model gives
 ``B(P) = P - 1`` at two, three and four ports, the access checker's 120 streams reach 7
 and no more at eight ports, and the arbiter asserts at most 7 refusals in a row for every header in
 every testbench run. That six steps in a row cannot all be lengthened at eight ports
@@ -507,7 +507,7 @@ is 52%.
 
 The outline is sized from the routed slice, not the placed one, since the clock tree,
 the hold buffers and the repairs after it add about a third to the synthesized cell
-area. We measured that growth on the four routed slices, from Yosys's cell area at
+area. That growth was measured on the four routed slices, from Yosys's cell area at
 synthesis (without the SRAMs) to the standard cell area of the final layout:
 
 .. list-table::

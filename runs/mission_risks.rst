@@ -126,7 +126,7 @@ corner, so those two rows are estimates; the worst bank path into any macro is
 Top run 10 with the slice's second run
 --------------------------------------
 
-We ran the flat session on sign-off's final data of top run 10 and the slice's second run,
+The flat session ran on sign-off's final data of top run 10 and the slice's second run,
 in the mode ``func`` with propagated clocks, at SS and at FF, on 2 threads each. The flat
 timing script did not yet source the risks script, so each session ran a copy of it with
 ``source scripts/flat_risks.tcl`` added before it closes its summary, and with the inputs

@@ -22,8 +22,8 @@ Slew on the SRAM write-data nets
 --------------------------------
 
 The seven pins were the inputs of the placement buffers on bank 0's write-data nets and
-the output buffer of one spine port. We replayed the first run's route stage from its
-clock-tree database and reported the worst pin after each step:
+the output buffer of one spine port. The first run's route stage was replayed from its
+clock-tree database, with the worst pin reported after each step:
 
 .. list-table::
    :header-rows: 1

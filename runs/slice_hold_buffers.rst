@@ -5,8 +5,8 @@ The routed slice of the second run carries 1,154 hold buffers in 1,053 chains, 1
 or 3.8% of its 3,058.2 um2 of standard cells (Vector memory specification, Floorplan).
 The clock tree stage inserted 975 of them and the route stage's repair rounds 179. The
 route stage also added 230 slew buffers (46.0 um2) to the 61 that the tree stage had
-left. We sorted every buffer by the path it serves and estimated, for each cause, what a
-fix at the cause would give back. No flow or constraint was changed.
+left. Every buffer was sorted by the path it serves, with an estimate, for each cause, of
+what a fix at the cause would give back. No flow or constraint was changed.
 
 Method
 ------
@@ -45,7 +45,7 @@ timed slack at the median (621 hops predicted under the margin, 611 timed).
    HOLD_ODB=build/slice/final/vlsu_slice.odb HOLD_OUT=... (same)
    python3 scripts/hold_repairs.py --before ... --after ... --holds ...
 
-Our session reads the signed-off slice at hold +2.8 ps (FF) in both modes and setup
+The analysis session reads the signed-off slice at hold +2.8 ps (FF) in both modes and setup
 +25.9 ps (SS) in mission mode. The databases under ``build/slice`` are the second run's
 only until a later run writes them again. The clock tree stage's database was read while
 it was still the second run's.
@@ -188,8 +188,8 @@ that flop at LVT should keep the present 25.9 ps (not run). The RVT flop has the
 footprint. With RVT launch flops and a 4 ps SI margin, 31 of the 681 hops would keep a
 buffer.
 
-For the margin, we compared the hop slacks after the clock tree stage (placement
-parasitics, same SDC) with the final SPEF. The median moved +0.5 ps, 5% of hops lost
+For the margin, the hop slacks after the clock tree stage (placement
+parasitics, same SDC) were compared with the final SPEF. The median moved +0.5 ps, 5% of hops lost
 more than 1.8 ps, 1% more than 6.3 ps, and the worst lost 18.3 ps on hops that had
 41 ps. The route stage repairs hold again at 8 ps, so a smaller margin would have to
 apply in both stages, and only to SI pins, which ``repair_timing`` has no option for.
@@ -258,8 +258,8 @@ minimum input delay, as chains and um2:
 The mission constraints now take the lane inputs 20 ps and spine_prd 10 ps early, from
 the top's flat timing, so these two groups can give nothing back and will need more
 delay. spine_sreq and spine_ctl keep 0 ps. A 30 ps budget on them would free 87 chains
-(8.9 um2) if the top's flat timing showed their earliest arrival that late. We did not
-measure that arrival.
+(8.9 um2) if the top's flat timing showed their earliest arrival that late. That arrival
+was not measured.
 
 SRAM inputs
 -----------
@@ -316,8 +316,8 @@ nets:
 
 The write-data nets are the detour nets of the sign-off fixes record (Sign-off fixes
 and the slice's second run, Slew on the SRAM write-data nets), estimated again after
-legalization, and the second round repairs them with a 25% margin. We did not estimate
-what upper-layer routing or earlier buffering of these nets would save.
+legalization, and the second round repairs them with a 25% margin. What upper-layer
+routing or earlier buffering of these nets would save was not estimated.
 
 Recommendations
 ---------------

@@ -16,7 +16,7 @@ below the band of 48 to 56%. Setup missed by 1.3 ps at SS on the paths from
 ``lane_st_valid``, and six buffer inputs on the section's request row and data nets broke
 the 320 ps slew limit after detailed placement.
 
-We shrank the outline to 139.968 x 75.6 um for 52% and gave repair 10% slew and
+The outline shrank to 139.968 x 75.6 um for 52%, and repair got 10% slew and
 capacitance margins. Run 2 met setup by 21.4 ps at SS at 52.2%, with no overflow (M2 to
 M4 at 30 to 37%, M5 at 8%). Its CI checks found two supply faults, both fixed in the
 flow:

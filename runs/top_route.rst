@@ -322,7 +322,7 @@ Run 9 left three misses whose causes lie before the detailed route: the static d
 the setup lost between the global route's estimate and the routed top, and hold at FF.
 
 Sign-off read 3.84% of drop on VSS in run 9, worst at the slices' supply pins beside the
-spine. The slices draw 264 of 287 mW, through M9, M8, M7 and M6. We tried grids on run 9's
+spine. The slices draw 264 of 287 mW, through M9, M8, M7 and M6. Grids were tried on run 9's
 floorplan with a scratch analysis (``analyze_power_grid`` on the grid stage's database,
 33.05 mW in each slice and nothing else, fed as sign-off feeds it), which read run 9's
 grid at 3.79%:
