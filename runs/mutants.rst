@@ -1,8 +1,11 @@
 Mutant runs
 ===========
 
-``make mutants`` runs ``signoff run signoff/vlsu.toml --only mutants`` on the top's bench.
-The draw is the same from run to run while the mutated expressions keep their text.
+``make mutants`` runs ``signoff run signoff/vlsu.toml --only mutants`` on the top's bench
+(``make mutants-top``, release 1.1's RTL) and ``signoff run signoff/vlsu_eco.toml --only
+mutants`` on the ECO's patched copy, whose arbiter is release 1.2's (``make
+mutants-eco``). CI runs both. The draw is the same from run to run while the mutated
+expressions keep their text.
 
 Results
 -------
@@ -84,3 +87,57 @@ arguments below; it is no proof.
 
 The ``issued`` bits behind the survivor at ``vlsu_cmd_queue.sv:192`` do no work in any
 reachable state, and are unchanged.
+
+The ECO configuration
+---------------------
+
+On the host AMD EPYC, 15 cores, extensions avx avx2 fma sse4_2 (``scripts/host.sh``), at
+the commit that added ``make mutants-eco`` to CI, the two runs side by side with six jobs
+each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - time
+   * - ``signoff/vlsu.toml``, release 1.1's RTL
+     - 28 of 30 caught, 2 proved equivalent
+     - 18 of 20 caught, 2 proved equivalent, 1 set aside
+     - 470 s
+   * - ``signoff/vlsu_eco.toml``, the patched copy
+     - 27 of 30 caught, 2 proved equivalent
+     - 18 of 20 caught, 2 proved equivalent, 1 set aside
+     - 569 s
+
+Coverage of the patched copy on the same host (``make coverage-eco``, 47 s with three
+jobs): 100% of lines and branches, 411 points with the 4 of the configuration's
+exclusion left out; release 1.1's RTL gives 100% of 389 points (``make coverage-top``).
+
+The ECO draw holds six mutants of the new arbiter: four over all modules (``order``
+bits stuck at 0 at line 134 in two stations, bit 2 of ``due[p]`` inverted at line 118,
+and bit 0 of ``due[p]`` stuck at 1 where ``waiting`` reads it at line 47) and two in
+control logic (the station's reset stuck at 1 at the countdown's reset, line 112, and
+``refused[0]`` stuck at 0 as the bank register's enable, line 123). The arbitrated run
+(``test=arbitrated,seed=6``) catches five. Its other survivors are the four of release
+1.1 in the table above, with the same arguments; release 1.1's draw holds one mutant of
+its own arbiter, which the workload run catches.
+
+The survivor at ``vlsu_arbiter.sv:47`` is proved equivalent by ``make
+arbiter-mutant-proof``, since no test can catch it. The countdown ``due[p]`` is 7 when no
+refused header of the port waits and is loaded with 5 at a refusal; from 5 it counts
+down to 0 and wraps to 7. It never holds 6, the only value at which the mutant's
+``waiting`` differs. The proof reads the arbiter and a copy with the mutant
+(``formal/mutant.py``) and runs Yosys's equivalence passes (``formal/arbiter_equiv.ys``):
+every pair of like-named signals is equal in a cycle once all pairs were equal in the
+two cycles before it, and all 251 pairs are proved (``equiv_status``: 251 proven, 0
+unproven). That is the induction step. Its base is argued, not run: from the start of
+zeros that the mutant analysis uses, every countdown is 0, and from reset it is 7. So
+the two copies agree in the first cycle, and one cycle later every countdown is 7, 5 or
+the one before it, never 6. ``make arbiter-mutant-proof-fails`` runs the same proof on
+bit 1 of ``due[p]`` stuck at 0 there, which marks every idle port as waiting; 24 pairs
+are left unproven and the proof fails, as it must. Both targets run in CI. The sign-off
+command's own analysis did not decide this mutant in its time, so ``signoff run`` still
+counts it as a survivor.
+

@@ -25,8 +25,8 @@ second host's build of ccd5d8f (release 1.1) and its build of 6b0a175 agree with
 other, and this host's agrees with the first host's eighth run, so each host repeats
 itself and two hosts give two slices.
 
-We compared the stage databases of the second host's build of ccd5d8f with this host's
-build of 10fc79d, byte for byte (runs/hosts/slice_stage_hashes.txt). Synthesis, the
+The stage databases of the second host's build of ccd5d8f and this host's build of
+10fc79d were compared byte for byte (runs/hosts/slice_stage_hashes.txt). Synthesis, the
 floorplan, the pins, the macros and the power grid are the same. The first database
 that differs is the placement, 3_place.odb. Its log is the same line for line up to the
 mirroring step at the end of detailed placement (runs/hosts/slice_place_log.diff):
@@ -48,7 +48,7 @@ every later stage differs from that one flop on.
 The cause is the mirroring step's choice for one flop whose wirelength gain is close
 to zero. Both hosts run the same binaries on the same database, and each repeats its own
 result byte for byte from run to run at the pinned thread count, so a thread-order
-effect would have shown on one host. We take it that the gain is computed in floating
+effect would have shown on one host. The likely cause is that the gain is computed in floating
 point along a path that follows the host's instruction set, where a near tie falls
 either way; the tool's lines show the outcome and not its arithmetic. The step
 (``optimize_mirroring``) has no setting that fixes its arithmetic. Leaving it out, or
@@ -110,8 +110,10 @@ logic (90%, at least 70). Its survivors are those of release 1.1 in the slice
 (``vlsu_cmd_queue.sv:192``, ``vlsu_store_queue.sv:157``, ``vlsu_port_issue.sv:111``,
 ``vlsu_addr_buffer.sv:111``) and one in the new arbiter: ``vlsu_arbiter.sv:47``, bit 0
 of ``due[p]`` stuck at 1 in ``waiting``. It was taken as equivalent from a reading of
-the RTL before this record; that is not proved, since a formal run of it did not
-finish, and it stays open. Copies of the arbiter without the priority and without the
+the RTL before this record, and a formal run of it did not finish. It is now proved
+equivalent by ``make arbiter-mutant-proof``, an induction over the arbiter and its
+mutated copy whose step Yosys proves and whose base is argued (runs/mutants.rst, The
+ECO configuration); CI runs the proof, its failing case and ``make mutants-eco``. Copies of the arbiter without the priority and without the
 reservation, built without assertions, gave 16 and 11 refusals in scratch runs of the
 patched bench before this record; those runs are not repeated by ``make``.
 
@@ -210,7 +212,9 @@ Open
   settled count; the ECO's budget step is meant to bring it inside and is not yet
   measured by flat timing.
 - The eight-port wait bound 7 is derived as at most 8 and reached as 7, and not proved.
-- The arbiter's surviving mutant is argued, not proved, equivalent.
+- The arbiter's surviving mutant is proved equivalent by an induction whose step is
+  run and whose base is argued (runs/mutants.rst); ``signoff run`` still counts it as a
+  survivor.
 - DR-18's starvation case cannot be driven from the block's ports (two ports on one
   bank in one cycle need the same element index), so the bench does not reproduce it;
   the Murphi model does.

@@ -130,10 +130,12 @@ build of ccd5d8f.
 | load latency to the lane's capture | at most 11 cycles | 9 | sign-off bench, top run 22 |
 | arbitrated wait (release 1.2) | at most 7 refusals in a row | 7 with the patched arbiter, 18 with release 1.1's (`make bench-eco`, `make bench-eco-fails`) | patched copy, this commit; not yet on an ECO top |
 | coverage | 90% of lines and branches | 4 of 4 items at both levels | `make coverage` at b564b09 |
+| coverage, ECO copy | 90% of lines and branches | 100% of lines and branches (411 points, 4 excluded) | `make coverage-eco` (runs/mutants.rst, The ECO configuration) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `make mutants` at b564b09 |
+| mutants, ECO copy | 26 of 30, 14 of 20 | 27 of 30, 18 of 20; the arbiter's survivor proved equivalent by `make arbiter-mutant-proof` | `make mutants-eco` (runs/mutants.rst, The ECO configuration) |
 | SLVT share | at most 35% | slice 7.8%, top 25.7%, 10.6% in all | top run 22 with the slice's tenth run |
 | access order | conflict-free for x = 0..5 | 258,048 of 258,048 cases | `make model` |
-| CI | about 20 minutes | 6 min 57 s | dry run of f6e0eb2 on a fresh clone |
+| CI | about 20 minutes | 10 min 55 s | dry run of 965be9c on a fresh clone, empty HOME |
 
 ## Closed and open
 
@@ -175,12 +177,14 @@ Open:
   to SLVT; the ECO top was not routed, so it is not measured.
 - Release 1.2 (above): no routed ECO top, hence no ECO sign-off, flat timing, gatesim
   or views of it; the eight-port wait bound 7 is derived and reached, not proved; the
-  new arbiter's one surviving mutant (`vlsu_arbiter.sv:47`) is taken as equivalent and
-  not proved; the settled count makes flat timing's func session at SS take 46 minutes.
+  settled count makes flat timing's func session at SS take 46 minutes.
 - The swap stages' own sessions lose the parasitics of swapped cells' nets, so their
   timing after the general swaps is read from the final stage's extraction instead (the
   slice's lane-input rounds read the extraction again after each round).
-- Four mutants survive, each argued unobservable at the ports (runs/mutants.rst).
+- Four mutants survive in both draws, each argued unobservable at the ports
+  (runs/mutants.rst). The ECO draw's fifth, in the new arbiter (`vlsu_arbiter.sv:47`),
+  is proved equivalent by an induction whose step `make arbiter-mutant-proof` runs and
+  whose base is argued; `signoff run` still counts it as a survivor.
 - The spine is 60 um, not the plan's 40 um, because the crossbar's wires overflowed 40 um
   (runs/top_place.rst).
 
@@ -197,9 +201,16 @@ The test command, which CI runs:
 
     make ci
 
-It runs, side by side, the bench at both levels, the mutants and coverage, the model's
-sample, the slice's flow through placement with its checks and their damage cases, and
-`signoff run --early` on the placed slice and the synthesized top.
+It runs, side by side, the bench at both levels, the model's sample, the slice's flow
+through placement with its checks and their damage cases, and these, on three
+configurations:
+
+| check | `signoff/vlsu.toml` (release 1.1's RTL) | `signoff/vlsu_eco.toml` (the ECO's patched copy, release 1.2's arbiter) | `signoff/vlsu_slice.toml` |
+|---|---|---|---|
+| lock, design, bench | yes | yes | yes |
+| mutants | yes | yes, and the proof of its arbiter survivor with its failing case | drawn in the top's runs, which hold the slice |
+| coverage | yes | yes | yes |
+| `signoff run --early` | on the synthesized top | on the synthesized patched top | on the placed slice |
 
 The whole sign-off from the committed files:
 
@@ -218,7 +229,8 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run` |
+| `make bench`, `make coverage`, `make mutants` | the function checks of `signoff run` (`bench-` and `coverage-` with `top`, `slice` or `eco`, and `mutants-top` or `mutants-eco`, for one configuration) |
+| `make arbiter-mutant-proof`, `make arbiter-mutant-proof-fails` | the ECO arbiter's surviving mutant proved equivalent, and the proof failing on a mutant that changes the arbiter |
 | `make model` | the exhaustive access-order check and the Murphi models (`make model-priority`: release 1.2's rule) |
 | `make bench-eco`, `make bench-eco-fails` | the patched copy's lock, design and bench; the patched bench failing release 1.1's arbiter |
 | `make eco` | release 1.2's ECO on the routed release 1.1 top (stages `eco-source` to `eco-gds`) |
