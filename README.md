@@ -201,9 +201,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs, side by side, the bench at both levels, the model's sample, the slice's flow
-through placement with its checks and their damage cases, and these, on three
-configurations:
+It runs, side by side, the model's sample, the slice's flow through placement with its
+checks and their damage cases, and these checks on three configurations:
 
 | check | `signoff/vlsu.toml` (release 1.1's RTL) | `signoff/vlsu_eco.toml` (the ECO's patched copy, release 1.2's arbiter) | `signoff/vlsu_slice.toml` |
 |---|---|---|---|
